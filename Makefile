@@ -17,7 +17,7 @@ TOP_DIR     := $(BUILD)/flow/dlfa_top
 
 .PHONY: all model cases bench mutants early ci carrier-gate \
         carrier-synth carrier-place carrier-cts carrier-route carrier-final carrier-views carrier-check \
-        top-synth top-synth-early top-eco top-place top-cts top-route top-final top-check \
+        top-synth top-synth-early reset-reach-early top-eco top-place top-cts top-route top-final top-check \
         signoff signoff-carrier signoff-top top-views handoff clean
 
 all: ci
@@ -121,7 +121,12 @@ early: carrier-place top-synth-early
 	$(SIGNOFF) signoff/dlfa_carrier.toml --early $(CARRIER_DIR)/3_place.odb --out $(BUILD)/signoff/early_carrier
 	$(SIGNOFF) signoff/dlfa_top.toml --early $(TOP_EARLY_DIR)/1_2_yosys.v --out $(BUILD)/signoff/early_top
 
-ci: model cases xcheck xcheck-fault bench mutants carrier-place carrier-gate carrier-check early
+# Reach of the link reset and of resets at the ring crossing, on the
+# synthesized top
+reset-reach-early: top-synth-early
+	OWN_TOP_NETLIST=$(TOP_EARLY_DIR)/1_2_yosys.v $(MAKE) own-reset-reach
+
+ci: model cases xcheck xcheck-fault bench mutants carrier-place carrier-gate carrier-check early reset-reach-early
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -57,8 +57,10 @@ port, so ``test_clk`` is defined there in the partition's shift constraints.
 ----------
 
 Each domain has its own active-low reset port (``core_rst_n``, ``rx_rst_n``,
-``ring_rst_n``). Each is asserted asynchronously and released through a
-two-flop synchronizer in ``dlfa_top``. The partition receives the synchronized
+``ring_rst_n``), which may change at any time. The core and ring resets act
+at once and are released through a two-flop synchronizer in ``dlfa_top``.
+The link reset is sampled by its synchronizer, so it is asserted as well as
+released on an ``rx_clk`` edge. The partition receives the synchronized
 core reset on its ``core_rst_n`` port, timed as a synchronous input.
 
 A reset of one domain leaves the other domains consistent, and no port accepts

@@ -74,6 +74,19 @@ sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" "$OWN_CARRIER_NETLIST" >"$work/cut.v"
 OWN_CARRIER_NETLIST=$work/cut.v expect_failure scan_shift "chain" \
     python3 "$here/scan_shift.py"
 
+# The link-side write enable of payload buffer 0 reset straight from the
+# rx_rst_n port, as an asynchronous reset would be
+perl -0pe 's/(\.Q\(\\u_paybuf0\/write_enable \),[^;]*?\.RESET_B\()[^)]*\)/${1}rx_rst_n)/s' \
+    "$OWN_TOP_NETLIST" >"$work/async_reset.v"
+OWN_TOP_NETLIST=$work/async_reset.v expect_failure reset_reach "asynchronous reset or set pins" \
+    sta_run "$here/reset_reach.tcl"
+
+# Bit 0 of the ring node's read data cleared by the core reset port
+perl -0pe 's/(\\u_ring\/cross_rdata\[0\]\S*  \([^;]*?\.RESET_B\()[^)]*\)/${1}core_rst_n)/s' \
+    "$OWN_TOP_NETLIST" >"$work/reset_rdata.v"
+OWN_TOP_NETLIST=$work/reset_rdata.v expect_failure reset_reach "not held by a tie cell" \
+    sta_run "$here/reset_reach.tcl"
+
 echo
 if [ "$missed" -ne 0 ]; then
     echo "faults: $missed bad inputs passed"

@@ -18,12 +18,12 @@ export OWN_CARRIER_ODB OWN_TOP_ODB OWN_CARRIER_NETLIST OWN_TOP_NETLIST OWN_SIGNO
 OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 OWN_STA      := sta -no_init -no_splash -exit -threads 4
 
-.PHONY: own own-lane-skew own-rx-clock own-core-clock own-flat-timing own-utilization own-scan-shift own-faults
+.PHONY: own own-lane-skew own-rx-clock own-core-clock own-flat-timing own-utilization own-scan-shift own-reset-reach own-faults
 
 # Each session takes four threads, so the checks run one at a time.
 .NOTPARALLEL: own own-core-clock own-flat-timing own-faults
 
-own: own-lane-skew own-rx-clock own-core-clock own-flat-timing own-utilization own-scan-shift
+own: own-lane-skew own-rx-clock own-core-clock own-flat-timing own-utilization own-scan-shift own-reset-reach
 
 # ----------------------------------------------------------------------------
 # Top level, one corner per session
@@ -53,6 +53,14 @@ own-core-clock: own-views-slow
 
 own-flat-timing: own-views-slow own-views-fast
 	$(OWN_SCRIPTS)/sessions.sh flat_timing sta $(OWN_SCRIPTS)/flat_timing.tcl func/slow shift/slow func/fast shift/fast
+
+# ----------------------------------------------------------------------------
+# Resets at the link and ring crossings
+# ----------------------------------------------------------------------------
+
+# The top's netlist; CI gives it the synthesized one
+own-reset-reach:
+	$(OWN_STA) $(OWN_SCRIPTS)/reset_reach.tcl
 
 # ----------------------------------------------------------------------------
 # Scan
