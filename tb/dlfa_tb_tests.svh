@@ -5,6 +5,10 @@
     // ------------------------------------------------------------------------
     // Shared steps
     // ------------------------------------------------------------------------
+    localparam real CORE_SWEEP_STEP  = 4.1;
+    localparam real RING_SWEEP_STEP  = 8.3;
+    localparam real RING_SWEEP_PULSE = 120.0;
+
     // Carriers with the same configuration must assemble the same bins.
     task automatic compare_carriers(input bit [1:0] slot, input bit [3:0] others);
         int c;
@@ -41,6 +45,25 @@
         // the node leaves reset two edges later, through its synchronizer
         @(posedge ring_clk);
         @(posedge ring_clk);
+    endtask
+
+    // Time from the first request byte to the end of the response, for an
+    // access that nothing disturbs.
+    task automatic ring_access_span(input bit [3:0] operation, input bit [7:0] unit, input bit [7:0] address,
+                                    input bit [31:0] data, output real span);
+        bit [3:0]  status;
+        bit [31:0] rdata;
+        real       first_byte;
+        fork
+            ring_access(operation, unit, address, data, status, rdata);
+            begin
+                wait (ring_in_valid);
+                first_byte = $realtime;
+            end
+        join
+        span = $realtime - first_byte;
+        if (status != STATUS_DONE)
+            fail($sformatf("ring access of unit %0d address %02x for the sweep span, status %0x", unit, address, status));
     endtask
 
     // ------------------------------------------------------------------------
@@ -214,6 +237,86 @@
             ring_check(8'(c), REG_SLOT, 32'd0, '1);
             ring_check(8'(c), REG_COUNTS, 32'h0001_0000, '1);
         end
+
+        core_reset_sweep();
+    endtask
+
+    // A short core reset is placed at every offset of a ring read, from the
+    // first request byte to the last response byte. The step is a multiple
+    // of neither clock period, so that the reset meets the handshake and its
+    // synchronizers in many phases.
+    task automatic core_reset_sweep();
+        bit [31:0] expected [0:4];
+        bit [31:0] rdata;
+        bit [3:0]  status;
+        bit [7:0]  unit;
+        bit [7:0]  address;
+        real       span;
+        real       span_top;
+        real       offset;
+        real       pulse;
+        int        trials;
+        int        completed;
+        int        refused;
+        int        c;
+        int        t;
+
+        // values the reads must return
+        for (c = 0; c < 4; c++) begin
+            ring_read(8'(c), REG_ID, expected[c]);
+            if (expected[c][31:16] != 16'hCA00 || expected[c][7:0] != 8'd0)
+                fail($sformatf("core_reset: carrier %0d ID %08x", c, expected[c]));
+        end
+        expected[4] = TOP_ID_VALUE;
+
+        ring_access_span(RING_READ_OP, 8'd3, REG_ID, 32'd0, span);
+        ring_access_span(RING_READ_OP, TOP_UNIT, TOP_ID, 32'd0, span_top);
+        if (span_top > span)
+            span = span_top;
+        span   = span + 50.0;
+        pulse  = 3.0 * period_ns;
+        trials = int'(span / CORE_SWEEP_STEP) + 1;
+
+        completed = 0;
+        refused   = 0;
+        for (t = 0; t < trials; t++) begin
+            unit    = 8'(t % 5);
+            address = (unit == TOP_UNIT) ? TOP_ID : REG_ID;
+            offset  = t * CORE_SWEEP_STEP;
+            fork
+                ring_access(RING_READ_OP, unit, address, 32'd0, status, rdata);
+                begin
+                    wait (ring_in_valid);
+                    #(offset);
+                    core_rst_n = 1'b0;
+                    #(pulse);
+                    core_rst_n = 1'b1;
+                end
+            join
+            if (status == STATUS_DONE && rdata == expected[unit])
+                completed++;
+            else if (status == STATUS_NOTREADY)
+                refused++;
+            else
+                fail($sformatf("core_reset: reset %0.1f ns into a read of unit %0d, status %0x data %08x, expected not ready or %08x",
+                               offset, unit, status, rdata, expected[unit]));
+
+            // settled level high again and seen by the node
+            wait_cycles(30);
+            repeat (3) @(negedge ring_clk);
+        end
+
+        $display("core_reset: %0d ring reads with a %0.1f ns core reset 0 to %0.1f ns after the first request byte, step %0.1f ns: %0d completed, %0d not ready",
+                 trials, pulse, offset, CORE_SWEEP_STEP, completed, refused);
+        if (completed == 0 || refused == 0)
+            fail("core_reset: the sweep did not give both outcomes");
+
+        // ring and registers after the sweep
+        ring_check(TOP_UNIT, TOP_ID, TOP_ID_VALUE, '1);
+        for (c = 0; c < 4; c++) begin
+            ring_check(8'(c), REG_CONFIG, 32'h0000_0030, '1);
+            ring_check(8'(c), REG_COMMIT, 32'h0000_00FF, '1);
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -378,7 +481,156 @@
         ring_forward(4'hE, 9);
         ring_forward(4'h1, 3);
         wait_forwarded();
+
+        ring_reset_sweep();
     endtask
+
+    // A short ring reset is placed at every offset of a ring write. The
+    // request bytes stop at the reset, because the node's handling of the
+    // rest of a cut message is not defined.
+    task automatic ring_reset_sweep();
+        bit [7:0]  unit    [0:31];
+        bit [7:0]  address [0:31];
+        bit [31:0] value   [0:31];
+        bit [31:0] written;
+        bit [31:0] rdata;
+        bit [55:0] response;
+        bit [7:0]  registers [0:7];
+        real       span;
+        real       offset;
+        real       first_byte;
+        bit        cut;
+        int        replies;
+        int        trials;
+        int        kept;
+        int        taken;
+        int        answered;
+        int        count;
+        int        partner;
+        int        b;
+        int        c;
+        int        i;
+        int        t;
+
+        // registers under test, carriers interleaved
+        registers = '{REG_CONFIG, REG_ZONE, REG_ZONE + 8'd1, REG_ZONE + 8'd2, REG_ZONE + 8'd3,
+                      REG_PREAMBLE + 8'd1, REG_PREAMBLE + 8'd8, REG_DESC + 8'd1};
+        count = 0;
+        for (i = 0; i < 8; i++)
+            for (c = 0; c < 4; c++) begin
+                unit[count]    = 8'(c);
+                address[count] = registers[i];
+                count++;
+            end
+        for (i = 0; i < count; i++) begin
+            value[i] = sweep_value(address[i], 32'd0);
+            ring_write(unit[i], address[i], value[i]);
+        end
+
+        value[0] = sweep_value(address[0], value[0]);
+        ring_access_span(RING_WRITE_OP, unit[0], address[0], value[0], span);
+        span   = span + 50.0;
+        trials = int'(span / RING_SWEEP_STEP) + 1;
+
+        kept     = 0;
+        taken    = 0;
+        answered = 0;
+        for (t = 0; t < trials; t++) begin
+            i       = t % count;
+            partner = (unit[i] == 8'd0) ? i + 1 : i - int'(unit[i]);
+            offset  = t * RING_SWEEP_STEP;
+            written = sweep_value(address[i], value[i]);
+
+            ring_take();
+            responses.delete();
+            ring_load_request(RING_WRITE_OP, unit[i], address[i], written);
+            cut     = 1'b0;
+            replies = 0;
+            fork
+                begin
+                    for (b = 0; b < 7; b++) begin
+                        @(negedge ring_clk);
+                        if (cut)
+                            break;
+                        ring_in_valid = 1'b1;
+                        ring_in_data  = ring_tx[b];
+                    end
+                    if (!cut)
+                        @(negedge ring_clk);
+                    ring_in_valid = 1'b0;
+                    ring_in_data  = 8'd0;
+                end
+                begin
+                    wait (ring_in_valid);
+                    first_byte = $realtime;
+                    #(offset);
+                    replies    = responses.size();
+                    ring_rst_n = 1'b0;
+                    cut        = 1'b1;
+                    #(RING_SWEEP_PULSE);
+                    ring_rst_n = 1'b1;
+                end
+            join
+
+            // a reply can only have come out before the reset
+            repeat (6) @(negedge ring_clk);
+            while ($realtime < first_byte + span)
+                @(negedge ring_clk);
+            if (responses.size() > replies)
+                fail($sformatf("ring_reset: reply after a reset %0.1f ns into a write", offset));
+            if (replies > 0) begin
+                answered++;
+                response = responses.pop_front();
+                if (response[51:48] != STATUS_DONE || response[31:0] != written)
+                    fail($sformatf("ring_reset: reply before a reset %0.1f ns into a write, status %0x data %08x expected %08x",
+                                   offset, response[51:48], response[31:0], written));
+            end
+            responses.delete();
+            ring_give();
+
+            // target holds the old or the new value, its partner is untouched
+            ring_read(unit[i], address[i], rdata);
+            if (rdata == value[i]) begin
+                kept++;
+            end else if (rdata == written) begin
+                taken++;
+                value[i] = written;
+            end else begin
+                fail($sformatf("ring_reset: reset %0.1f ns into a write of %08x to unit %0d address %02x, reads %08x, old value %08x",
+                               offset, written, unit[i], address[i], rdata, value[i]));
+                value[i] = rdata;
+            end
+            ring_read(unit[partner], address[partner], rdata);
+            if (rdata != value[partner]) begin
+                fail($sformatf("ring_reset: reset %0.1f ns into a write to unit %0d address %02x, unit %0d address %02x reads %08x expected %08x",
+                               offset, unit[i], address[i], unit[partner], address[partner], rdata, value[partner]));
+                value[partner] = rdata;
+            end
+        end
+
+        $display("ring_reset: %0d ring writes with a %0.1f ns ring reset 0 to %0.1f ns after the first request byte, step %0.1f ns: %0d kept the old value, %0d took the new one, %0d replied before the reset",
+                 trials, RING_SWEEP_PULSE, offset, RING_SWEEP_STEP, kept, taken, answered);
+        if (kept == 0 || taken == 0)
+            fail("ring_reset: the sweep did not give both outcomes");
+
+        // every register after the sweep
+        for (i = 0; i < count; i++) begin
+            ring_read(unit[i], address[i], rdata);
+            if (rdata != value[i])
+                fail($sformatf("ring_reset: unit %0d address %02x reads %08x after the sweep, expected %08x",
+                               unit[i], address[i], rdata, value[i]));
+        end
+    endtask
+
+    // A value that differs from the old one and from 0, so that a cleared
+    // data word cannot pass as either outcome.
+    function automatic bit [31:0] sweep_value(input bit [7:0] address, input bit [31:0] old);
+        bit [31:0] value;
+        do
+            value = register_value(address);
+        while (value == old || value == 32'd0);
+        return value;
+    endfunction
 
     // ------------------------------------------------------------------------
     // ifft_conflict

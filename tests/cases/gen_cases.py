@@ -391,8 +391,61 @@ def case_zone_change(first_half=0):
     script.settle()
     for carrier in carriers:
         script.read(carrier, dm.REG_COUNTS)
+
+    # Frame 4 starts without a commit. A long table is loaded with new zones
+    # and committed late for frame 4, then a short table is committed for
+    # frame 5. The short table's subchannels lie outside the long one's, so
+    # any long entry left valid by the refused commit would take payload.
+    zones_e = {c: [zone_word(1, AMC, 7 + c, prbs_id=c % 4), zone_word(2, FUSC, 19 + c, prbs_id=1),
+                   zone_word(3, PUSC, 24 + c, rotation=1), 0] for c in carriers}
+    descs_long = {c: long_bursts(c) for c in carriers}
+    descs_short = {c: [descriptor_word(1 + n, 1, 0, 2, (n + c) % 3, (3 * n + c) % 8) for n in range(3)]
+                   for c in carriers}
+
+    plans = {c: (zones_d[c], empty[c]) for c in carriers}
+    for symbol in range(frame_symbols):
+        send_symbol(script, rng, carriers, plans, frame_symbols, symbol)
+        script.strobe(symbol == 0)
+        if symbol == 1:
+            for carrier in carriers:
+                write_zones(script, carrier, zones_e[carrier])
+                write_descriptors(script, carrier, descs_long[carrier])
+                script.write(carrier, dm.REG_COMMIT, 4)
+            for carrier in carriers:
+                script.read(carrier, dm.REG_COMMIT)
+                for entry in (3, dm.DESC_ENTRIES_DEFAULT - 1, dm.DESC_ENTRIES_DEFAULT):
+                    script.read(carrier, dm.REG_DESC + entry)
+            script.settle()
+            for carrier in carriers:
+                script.read(carrier, dm.REG_COUNTS)
+            for carrier in carriers:
+                write_descriptors(script, carrier, descs_short[carrier])
+                script.write(carrier, dm.REG_COMMIT, 5)
+                script.read(carrier, dm.REG_COMMIT)
+
+    # frame 5 with the short table alone
+    plans = {c: (zones_e[c], descs_short[c]) for c in carriers}
+    for symbol in range(frame_symbols):
+        send_symbol(script, rng, carriers, plans, frame_symbols, symbol)
+        script.strobe(symbol == 0)
+
+    script.settle()
+    for carrier in carriers:
+        for address in (dm.REG_COUNTS, dm.REG_COMMIT, dm.REG_DESC, dm.REG_DESC + 3, dm.REG_ZONE + 2):
+            script.read(carrier, address)
     script.end()
     return script
+
+
+def long_bursts(carrier):
+    """Twenty entries over symbols 1 to 3 and subchannels 2 to 15, which
+    every zone type has. Entries from DESC_ENTRIES on are not built."""
+    bursts = []
+    for entry in range(20):
+        row = entry // 3
+        bursts.append(descriptor_word(1 + entry % 3, 1, 2 + 2 * row, 1 + (entry + carrier) % 2,
+                                      (entry + carrier) % 3, entry % 8))
+    return bursts
 
 
 # ----------------------------------------------------------------------------
