@@ -433,6 +433,43 @@ def case_zone_change(first_half=0):
     for carrier in carriers:
         for address in (dm.REG_COUNTS, dm.REG_COMMIT, dm.REG_DESC, dm.REG_DESC + 3, dm.REG_ZONE + 2):
             script.read(carrier, address)
+
+    # Frame 6 renews the short table. The set loaded during frame 6 is
+    # committed for frame 8, so frame 7 must run on the old zones with every
+    # descriptor invalid and count a frame without commit.
+    zones_g = {c: [zone_word(1, FUSC, 13 + c, prbs_id=(c + 2) % 4), zone_word(3, AMC, 4 + 2 * c, prbs_id=c % 4),
+                   0, 0] for c in carriers}
+    descs_g = {c: random_bursts(rng, zones_g[c], frame_symbols, 4, max_subchannels=3) for c in carriers}
+    for carrier in carriers:
+        write_descriptors(script, carrier, descs_short[carrier])
+        script.write(carrier, dm.REG_COMMIT, 6)
+
+    frame_plans = (
+        (zones_e, descs_short),
+        (zones_e, empty),
+        (zones_g, descs_g),
+    )
+    for frame, (zone_tables, descriptors) in enumerate(frame_plans, 6):
+        plans = {c: (zone_tables[c], descriptors[c]) for c in carriers}
+        for symbol in range(frame_symbols):
+            send_symbol(script, rng, carriers, plans, frame_symbols, symbol)
+            script.strobe(symbol == 0)
+            if (frame, symbol) == (6, 1):
+                for carrier in carriers:
+                    write_zones(script, carrier, zones_g[carrier])
+                    write_descriptors(script, carrier, descs_g[carrier])
+                    script.write(carrier, dm.REG_COMMIT, 8)
+                    script.read(carrier, dm.REG_COMMIT)
+            if (frame, symbol) == (7, 1):
+                script.settle()
+                for carrier in carriers:
+                    script.read(carrier, dm.REG_COMMIT)
+                    script.read(carrier, dm.REG_COUNTS)
+
+    script.settle()
+    for carrier in carriers:
+        for address in (dm.REG_COUNTS, dm.REG_COMMIT, dm.REG_DESC):
+            script.read(carrier, address)
     script.end()
     return script
 
@@ -619,6 +656,52 @@ def case_stale_wrap(first_half=0):
     script.settle()
     for carrier in carriers:
         script.read(carrier, dm.REG_COUNTS)
+
+    # frames 2 and 3 under a fresh commit
+    for carrier in carriers:
+        write_descriptors(script, carrier, bursts[carrier])
+        script.write(carrier, dm.REG_COMMIT, 2)
+
+    items = [(f, s) for f in (2, 3) for s in range(1, frame_symbols)]
+    words = {c: {item: demand_words(zones[c], bursts[c], frame_symbols, item[1]) for item in items}
+             for c in carriers}
+    streams = [Stream(c, items, words[c], ahead=c < 2) for c in carriers]
+
+    # Carrier 0 loses the last two symbols of frame 2 and gets symbol 1 of
+    # frame 3 before the strobe of symbol 5. That half is the second entry
+    # of the wrapped window at symbol 5 and must be kept through symbol 6.
+    last = frame_symbols - 1
+    streams[0].lost.update({(2, last - 1), (2, last)})
+    streams[0].late[(3, 1)] = (2, last - 2)
+    if words[0][(3, 1)] == 0:
+        raise dm.ModelError("stale_wrap: symbol 1 of carrier 0 takes no payload")
+
+    renew = renew_commit(script, bursts, (2, 2), 3)
+    outcomes = {}
+
+    def action(position):
+        renew(position)
+        payload = script.model.carriers[0].payload
+        if position == (2, last - 1):
+            head = payload.head()
+            if head is None or payload.tags[head] != 1:
+                raise dm.ModelError("stale_wrap: symbol 1 is not presented at symbol %d" % (last - 1))
+        outcomes[position] = next(s for s in reversed(script.symbols) if s.carrier == 0).half_outcome
+        if position == (2, last):
+            script.settle()
+            for carrier in carriers:
+                script.read(carrier, dm.REG_COUNTS)
+
+    positions = [(f, s) for f in (2, 3) for s in range(frame_symbols)]
+    run_streams(script, rng, streams, positions, action)
+    expected = {(2, last - 1): "early", (2, last): "early", (3, 1): "current"}
+    if any(outcomes[position] != outcome for position, outcome in expected.items()):
+        raise dm.ModelError("stale_wrap: carrier 0 outcomes %s" % outcomes)
+
+    script.settle()
+    for carrier in carriers:
+        script.read(carrier, dm.REG_COUNTS)
+        script.read(carrier, dm.REG_COMMIT)
     script.end()
     return script
 
