@@ -141,7 +141,11 @@ held for the plan.
      - A half is early only if its tag is one of the next two payload
        symbols, wrapping at the frame end; every other mismatch is released,
        repeatedly, until the presented half is current, early or absent.
-     - ``case=stale_wrap``, ``case=lost_frame``, ``case=long_frame``
+     - ``case=stale_wrap`` (a last-symbol half released at symbol 1,
+       a symbol-1 half kept at the last two symbols), ``case=lost_frame``,
+       ``case=long_frame``. They fail on RTL that orders tags by number,
+       releases every mismatch, releases only once, or does not wrap the
+       window's second entry, run r08
    * - R2
      - A commit that lands after its frame has started leaves old descriptors
        valid in the shadow and later activates them with a shorter table, or
@@ -150,7 +154,9 @@ held for the plan.
      - The commit carries its target frame number; a commit for a frame that
        has started is refused, counted, and invalidates every shadow
        descriptor.
-     - ``case=zone_change``
+     - ``case=zone_change`` (a 20-entry set refused, then a 3-entry set;
+       a commit two frames ahead). It fails on RTL whose refused commit
+       leaves the shadow valid, or that swaps whatever the target, run r08
    * - R3
      - An asynchronous link reset asserted near an ``rx_clk`` edge changes the
        payload macro's write address and enable inside its setup and hold
@@ -158,13 +164,21 @@ held for the plan.
      - medium
      - Flops that drive payload macro pins on the link side use a reset that
        is asserted and released synchronously to ``rx_clk``.
-     - ``test=rx_reset`` (function only; the window itself is not simulated)
+     - own check ``reset_reach`` on the synthesized and final top: the link
+       reset port reaches only its synchronizer's first stage. It fails on
+       the plan's synchronizer with asynchronous assertion, run r08.
+       ``test=rx_reset`` covers the function
    * - R4
      - A core reset between the ring node's sampling of the acknowledge and
-       its capture of the read data returns cleared data as a good reply.
+       its capture of the read data returns cleared data as a good reply. A
+       ring reset can change a write's address and data in the same way.
      - medium
      - Address, write data and read data crossing between ring and core are
        held in flops without reset, loaded before the request or acknowledge
        rises and kept until the handshake ends.
-     - ``test=core_reset`` (function only; the sampling window itself is not
-       simulated)
+     - ``test=core_reset`` places a core reset at 306 offsets of ring reads,
+       and fails on read-data flops with a reset (26 reads returned 0 as
+       good). ``test=ring_reset`` does the same over 152 ring writes. Own
+       check ``reset_reach``: the 84 crossing registers have no reset, which
+       alone shows the request fields, since RTL simulation clears them all
+       at once. Run r08

@@ -124,3 +124,13 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 172,052
      - :doc:`r06_final_outline`
+   * - r08
+     - both
+     - bench and own checks, no layout
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`r08_review_cases`
