@@ -28,6 +28,8 @@ stages=(synth floorplan place cts route finish)
 
 # Each level hashes its own constraints and hook scripts and the shared
 # ones, so that a change of one level's hooks leaves the other's stages be.
+# Scripts read only after the flow (the top's ECO, in flow/eco) are kept
+# out of flow/scripts, so that adding or changing one reruns no stage.
 case $level in
     dlfa_carrier) other=top_ ;;
     *) other=carrier_ ;;

@@ -58,7 +58,9 @@ export REMOVE_ABC_BUFFERS      = 1
 # is exactly 1.5:1, 1761.48 x 1174.32 um. Its height is a whole number of
 # 0.42 um tracks, so that the top can stack partitions on its track grid,
 # and the core's corner lies on the 0.48 x 0.42 um grid, 7.68 um from the
-# west edge and 5.04 um from the south edge.
+# west edge and 5.04 um from the south edge. The floorplan moves the lower
+# edge up to the 3.78 um row grid at 7.56 um (IFP-0028), so the core has
+# 307 rows.
 export DIE_AREA  = 0 0 1761.48 1174.32
 export CORE_AREA = 7.68 5.04 1753.92 1169.28
 
