@@ -466,7 +466,8 @@ of each figure is given in the following table.
      - not checked
    * - Boosting codes
      - 8.4.5.3 (DL-MAP IE)
-     - not checked
+     - matches a public reproduction (the WiMAX DL-MAP decoder of Wireshark)
 
-Every figure marked as not checked is the value of this project. It must be
-compared with the published standard before the RTL is frozen.
+Every figure marked as not checked is the value of this project. The RTL was
+frozen with these figures unchecked, so each must still be compared with the
+published standard, and a difference would change the RTL.

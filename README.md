@@ -78,8 +78,9 @@ It runs the model's self-tests, checks that the committed bench cases equal
 their generator's output, runs the four-state reset check and its planted
 fault, runs `signoff run --only lock,design,bench` at both levels and mutants
 and coverage at the top, takes the partition through placement, holds it to
-the floorplan targets, and runs `signoff run --early` on both levels (the
-top's from a synthesis-only netlist that needs no partition views).
+the floorplan targets, runs `signoff run --early` on both levels (the top's
+from a synthesis-only netlist that needs no partition views), and runs the
+own reset check (`reset_reach`) on that netlist.
 
 Other targets: `make carrier-place`, `carrier-cts`, `carrier-route`,
 `carrier-final`, the same for `top-`, `make signoff` (every level from a clean
@@ -116,10 +117,6 @@ Nothing fails at either level. What the runs leave unjudged or unproved:
   cannot see the partition's inputs, whose LEF has no gate area (the top
   places a diode beside each); power takes each partition at its own run's
   figure and leaves glitch power out.
-- The partition's configuration asks for the core at 5.04 um from the south
-  edge, and the floorplan moves it to 7.56 um (one row fewer than the
-  derivation, see section 5 of the specification). The comment in
-  `flow/dlfa_carrier/config.mk` still gives the value asked for.
 - Flat hold at the strobe outputs was thin in every run (+0.029 to +0.051 ns
   before the ECO, -0.034 ns in r06); the ECO's delay cells are the fix, not
   a change of the flow's own repair, which sees the top alone.
