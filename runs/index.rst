@@ -134,3 +134,23 @@ that the run did not reach the stage that gives the figure.
      - --
      - --
      - :doc:`r08_review_cases`
+   * - r09
+     - dlfa_carrier
+     - GDS, full sign-off
+     - +0.605
+     - 0.00
+     - +0.062
+     - 0
+     - 0
+     - 512,218
+     - :doc:`r09_clean_head`
+   * - r09
+     - dlfa_top
+     - GDS, ECO, full sign-off
+     - +0.547
+     - 0.00
+     - +0.045
+     - 0
+     - 0
+     - 172,052
+     - :doc:`r09_clean_head`

@@ -2,9 +2,9 @@
 .. r08_review_cases.rst : directed checks for review cases R1 to R4
 .. ============================================================================
 
-=============================================
+==============================================
 r08: directed checks for review cases R1 to R4
-=============================================
+==============================================
 
 The four cases of the second review (R1 to R4 in the review record) were
 already met by the frozen RTL. Run r08 adds a check for each, runs it on the

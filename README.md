@@ -8,21 +8,26 @@ carriers into symbol banks that the IFFT neighbor reads at four bins per
 cycle. It is built in IHP SG13G2 at 106 MHz as a top level, `dlfa_top`, with
 four hardened partitions, `dlfa_carrier`, and 20 SRAM macros.
 
-![Top level dlfa_top after routing, placement view, run r06](runs/pictures/r06_top_placement.png)
+![Top level dlfa_top after routing and its ECO stage, run r09](runs/pictures/r09_top_routed.png)
 
-**Status: both levels signed off at their targets.** The partition
-`dlfa_carrier` gives SIGNOFF PASS (29 checks, run r06) and the top level
-`dlfa_top`, after its scripted ECO stage, gives SIGNOFF PASS (30 checks, run
-r07). Both runs were recorded with `signoff run --record` in
-`runs/signoff.csv`. Run r06 is `make signoff` from a clean checkout of
-commit 54b7f45 (139 minutes), and r07 is the ECO stage of commit da94640 on
-its routed top. The committed flow is that of da94640. The project's own
-checks (lane skew, clock insertion and skew flat through the hierarchy, flat
-timing in both modes at slow and fast, utilization and outlines, scan shift
-through every chain) all pass on the r06 partition and the r07 top, and the
-four-state reset check passes in CI. `signoff/pending` is empty. The test
-command below passed through `.ci/run` in a clean clone with an empty HOME
-at commit 089dab2, in 14 minutes.
+**Status: both levels signed off at their targets.** Run r09 is
+`make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+4d2d861 with an empty build folder: both levels to GDS, the top's scripted
+ECO stage, the full sign-off of each level and every own check, as one
+command, in 152 minutes. The partition `dlfa_carrier` gives SIGNOFF PASS
+(29 checks) and the top level `dlfa_top` SIGNOFF PASS (30 checks), both
+recorded in `runs/signoff.csv`. The project's own checks (lane skew, clock
+insertion and skew flat through the hierarchy, flat timing in both modes at
+slow and fast, utilization and outlines, scan shift through every chain,
+and the reach of the resets at the link and ring crossings) all pass, and
+the four-state reset check passes in CI. `signoff/pending` is empty. The
+test command below passed through `.ci/run` in a clean clone with an empty
+HOME at commit 4d2d861, in 13 minutes. Later commits change documents and
+run records only.
+
+The cases of the plan's second review (R1 to R4 of the review record) each
+have a directed check that passes on the design and fails on RTL with the
+plan's behaviour put back (run r08).
 
 RTL freeze is declared: the RTL in `rtl/` is frozen as of commit f66667a,
 the last that changed it, with the outlines of section 5 of the
@@ -32,35 +37,36 @@ report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The figures are from the runs named in each row. Runs r02 and r04 (the
-partition's first outline, 1.487:1) and r05 (a die that cost the core a
-column of sites) are kept in `runs/` as the steps that led here.
+The figures are from run r09 unless the row names another. Runs r02 to r07
+are kept in `runs/` as the steps that led here. Run r09 reproduced the
+partition of r06 exactly and the figures of r07's top.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Symbol assembly, strobe to ready | at most 1,400 cycles | 1,261 cycles | r06, r07 sign-off `bench` and `goals` |
-| Bench runs | all pass | 12 of 12 | r06, r07 sign-off `bench` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r07 sign-off `mutants` |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r06 sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.4%, 98.7% | r06 sign-off `coverage` |
+| Symbol assembly, strobe to ready | at most 1,400 cycles | 1,261 cycles | r09 sign-off `bench` and `goals` |
+| Bench runs | all pass | 12 of 12 at each level | r09 sign-off `bench` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off `mutants` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r09 sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.9%, 99.5% (top); 99.9%, 99.7% (partition) | r09 sign-off `coverage` |
 | No output unknown after reset | none | none | `make xcheck` (CI) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | r06 |
-| Partition setup, hold slack | 0, 0 | +0.605 ns (slow), +0.062 ns (fast) | r06 |
-| Partition utilization, routed | 53% | 52.95% | r06, own check |
-| Partition clock skew inside | 0.35 ns (budget) | 0.243 ns | r06, own check |
-| Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, pass | r06 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded | r07 |
-| Top setup slack, slow | 0 | +0.547 ns (shift), +0.906 ns (func) | r07 |
-| Top hold slack, fast | 0 | +0.045 ns | r07 |
-| Top route violations, antenna | 0, 0 | 0, 0 | r06, r07 |
-| Top DRC, LVS | clean | clean (partition and payload macro as black boxes) | r07 |
-| Top static IR drop | 1.5% | 0.237% | r07 |
-| Per-lane skew, slow and fast | ±0.6 ns | -0.336 ns worst (rx_data[0] fall, slow), -0.131 ns at fast | r07, own check |
-| rx_clk insertion, spread | 3.5 ns, 0.5 ns | 2.970 ns over 416 sinks, 0.098 ns at the capture flops | r07, own check |
-| core_clk insertion, skew, flat | 5.1 ns, 0.8 ns | 3.036 ns, 0.734 ns | r07, own check |
-| Flat timing, both modes, slow and fast | 0 | worst setup +0.470 ns (shift, slow), worst hold +0.043 ns (shift, fast) | r07, own check |
-| Outlines | partition 1.5:1, top 2:1, channels at most 30 um | partition 1,761.48 x 1,174.32 um (1.500:1), top 2,571.84 x 5,143.68 um (2.000:1), channels 29.82 um | r06, own check |
-| Scan shift through every chain | all chains | 8 chains of 2,456 to 2,506 flops (19,868), all shift | r07, own check |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | r09 |
+| Partition setup, hold slack | 0, 0 | +0.605 ns (slow), +0.062 ns (fast) | r09 |
+| Partition utilization, routed | 53% | 52.95% | r09, own check |
+| Partition clock skew inside | 0.35 ns (budget) | 0.243 ns | r09, own check |
+| Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, pass | r09 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded | r09 |
+| Top setup slack, slow | 0 | +0.547 ns (shift), +0.906 ns (func) | r09 |
+| Top hold slack, fast | 0 | +0.045 ns | r09 |
+| Top route violations, antenna | 0, 0 | 0, 0 | r09 |
+| Top DRC, LVS | clean | clean (partition and payload macro as black boxes) | r09 |
+| Top static IR drop | 1.5% | 0.237% | r09 |
+| Per-lane skew, slow and fast | ±0.6 ns | -0.344 ns worst (rx_data[0] fall, slow), -0.131 ns at fast | r09, own check |
+| rx_clk insertion, spread | 3.5 ns, 0.5 ns | 2.970 ns over 416 sinks, 0.098 ns at the capture flops | r09, own check |
+| core_clk insertion, skew, flat | 5.1 ns, 0.8 ns | 3.036 ns, 0.734 ns | r09, own check |
+| Flat timing, both modes, slow and fast | 0 | worst setup +0.470 ns (shift, slow), worst hold +0.043 ns (shift, fast) | r09, own check |
+| Outlines | partition 1.5:1, top 2:1, channels at most 30 um | partition 1,761.48 x 1,174.32 um (1.500:1), top 2,571.84 x 5,143.68 um (2.000:1), channels 29.82 um | r09, own check |
+| Scan shift through every chain | all chains | 8 chains of 2,456 to 2,506 flops (19,868), all shift | r09, own check |
+| Link reset reach, ring crossing registers | synchronizer only, no reset | one data pin, 84 registers without reset | r09, own check; CI |
 
 ## Build and test
 
@@ -84,8 +90,9 @@ own reset check (`reset_reach`) on that netlist.
 
 Other targets: `make carrier-place`, `carrier-cts`, `carrier-route`,
 `carrier-final`, the same for `top-`, `make signoff` (every level from a clean
-checkout to GDS, the full sign-off of each and the own checks, about four
-hours; `SIGNOFF_FLAGS=--record` records the figures), `make own` (the
+checkout to GDS, the top's ECO stage, the full sign-off of each and the own
+checks, 152 minutes with `-j2` in run r09; `SIGNOFF_FLAGS=--record` records
+the figures), `make own` (the
 project's own checks, `signoff/own/README.rst`), `make handoff` (GDS, LEF,
 Liberty at three corners, netlist, SPEF and the SDC of both modes for each
 level, in `build/handoff`), and `make model`, `make cases`, `make bench`,
@@ -117,19 +124,34 @@ Nothing fails at either level. What the runs leave unjudged or unproved:
   cannot see the partition's inputs, whose LEF has no gate area (the top
   places a diode beside each); power takes each partition at its own run's
   figure and leaves glitch power out.
-- Flat hold at the strobe outputs was thin in every run (+0.029 to +0.051 ns
-  before the ECO, -0.034 ns in r06); the ECO's delay cells are the fix, not
-  a change of the flow's own repair, which sees the top alone.
+- Flat hold at the strobe outputs was thin in every run before the ECO
+  (+0.029 to +0.051 ns, -0.034 ns in r06); the ECO's delay cells are the
+  fix, not a change of the flow's own repair, which sees the top alone.
 - `flow/scripts/top_clocks.tcl` names each inserted clock buffer's output net
   after its instance, which made an estimated SPEF of the clock-tree
   database unreadable (the final databases read cleanly).
 - `doc/allocation.rst` section 10 lists 802.16e figures that could not be
-  checked against the published standard.
-- Mutant survivors are argued equivalent by reasoning, not proved: a recoded
-  counter with the same period, a value used only when equal, SRAM pins
-  while idle (the read enable held on during a write, whose read data is
-  never taken), and lost resets of flops idle at their reset value.
+  checked against the published standard; the RTL was frozen with them
+  unchecked. The boost codes now match a public DL-MAP decoder.
+- Mutant survivors (the same eight in r06, r07 and r09) are argued
+  equivalent by reasoning. One is proved by enumeration: the payload quiet
+  counter with bit 2 of its decrement inverted steps 6, 1, 4, 7, 2, 5, 0,
+  reaching 0 after six steps as the original does, and it is only ever
+  loaded with 6. The rest are a value used only when equal, SRAM pins while
+  idle (the read enable held on during a write, whose read data is never
+  taken), and lost resets of flops idle at their reset value.
+- The bench cannot show a ring reset that clears the request fields, since
+  RTL simulation clears them together; the own check `reset_reach` covers
+  them on the netlist. The setup and hold window at a payload macro pin is
+  not simulated; `reset_reach` shows that no asynchronous reset reaches it.
 - The own lane skew check takes no derates on either side; skew is latest
-  minus earliest late arrival with the 5% derate.
+  minus earliest late arrival with the 5% derate. It read -0.336 ns on r07,
+  whose slow-corner parasitics came from OpenRCX, and -0.344 ns on r09,
+  whose came from sign-off's SPEF of the same layout (each report names its
+  source).
 - The partition's clock tree uses about 1,080 sg13g2_buf_16 cells (about 14.6
   of its 33 mW), and its west logic packs at mid-height.
+- `flow/stage.sh` hashes every script in `flow/scripts` for a level's
+  floorplan stage, whichever stage reads it. The ECO script now lives in
+  `flow/eco`, so it no longer reruns the top's flow, but a change to a shared
+  script such as `write_views.tcl` still reruns both levels.
