@@ -75,7 +75,19 @@ Routed layouts
 
 .. image:: pictures/r09_top_routed.png
 
-Not run
-=======
+After the run
+=============
 
-The hand-off views (``make handoff``) were not made in this checkout.
+In the same checkout, ``make own-faults`` ran every own check on its bad
+input, and each failed as it must (6 minutes 24 seconds)::
+
+    caught  reset_reach: OWN FAIL reset_reach: rx_rst_n reaches 2 register data pins, 1 expected;
+      rx_rst_n reaches 1 asynchronous reset or set pins; rx_rst_n reaches 2 payload macro pins
+    caught  reset_reach: OWN FAIL reset_reach: 1 crossing register reset pins not held by a tie cell;
+      83 crossing register reset pins held, 84 expected
+    faults: every check failed on its bad input
+
+``make handoff`` then wrote the views of both levels from the signed-off
+databases, each corner's Liberty from its own session. The partition's
+``sym_ready`` clock-to-output at the first table point reads 1.876 ns in the
+slow view and 0.854 ns in the fast one.
