@@ -22,8 +22,8 @@ slow and fast, utilization and outlines, scan shift through every chain,
 and the reach of the resets at the link and ring crossings) all pass, and
 the four-state reset check passes in CI. `signoff/pending` is empty. The
 test command below passed through `.ci/run` in a clean clone with an empty
-HOME at commit 4d2d861, in 13 minutes. Later commits change documents and
-run records only.
+HOME at commit 4d2d861 and again at 71b95b6, in 13 minutes each. Commits
+after 4d2d861 change documents and run records only.
 
 The cases of the plan's second review (R1 to R4 of the review record) each
 have a directed check that passes on the design and fails on RTL with the
