@@ -32,3 +32,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 1400
+
+# Outline fixed at RTL freeze: 1,761.48 x 1,174.32 um, 1.5:1, the die that gives 53% utilization on the routed partition
+[[goal]]
+figure = "die_area_um2"
+min    = 2068000
+max    = 2069100

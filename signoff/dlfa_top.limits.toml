@@ -84,3 +84,9 @@ load_ff    = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 1400
+
+# Outline fixed at RTL freeze: 2,571.84 x 5,143.68 um, 2:1, four partitions stacked with 30 um channels
+[[goal]]
+figure = "die_area_um2"
+min    = 13228000
+max    = 13229500
