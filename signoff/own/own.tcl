@@ -228,6 +228,125 @@ proc own::latency {pin clock transition side} {
     return $found
 }
 
+# Late or early latency of a clock at a pin, as own::latency gives it, with
+# the pins of that clock path from the clock's port to the pin
+proc own::clock_path {pin clock transition side} {
+    set found ""
+    set route {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {\S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark]} continue
+        if {$name ne $clock} continue
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+            set found $time
+            set route [lreverse [$path pins]]
+        }
+    }
+    $paths finish
+    return [list $found $route]
+}
+
+# Pessimism credited for a clock path shared up to a pin: its late less its
+# early latency. Rise and fall are both taken, and the smaller difference
+# credited, since the path's transition at a shared pin is not kept.
+proc own::credit {pin clock} {
+    set credit ""
+    foreach transition {rise fall} {
+        set late  [own::latency $pin $clock $transition max]
+        set early [own::latency $pin $clock $transition min]
+        if {$late eq "" || $early eq ""} continue
+        set difference [expr {$late - $early}]
+        if {$credit eq "" || $difference < $credit} {
+            set credit $difference
+        }
+    }
+    if {$credit eq ""} {
+        error "$clock has no early and late arrival at [get_full_name $pin]"
+    }
+    return $credit
+}
+
+# Skew of a clock over a set of sink pins as the timer bounds it: the
+# largest late latency of one sink less the early latency of another, less
+# the credit at the last pin that their clock paths share (CRPR). Returns a
+# dict of the skew, the two sinks and the shared pin, the latest late and
+# the earliest early latency, and the number of sinks that the clock
+# reaches.
+proc own::tree_skew {pins clock} {
+    set children [dict create]
+    set sinks    [dict create]
+    set root ""
+    foreach pin $pins {
+        lassign [own::clock_path $pin $clock rise max] late route
+        set early [own::latency $pin $clock rise min]
+        if {$late eq "" || $early eq ""} continue
+        dict set sinks $pin [list $late $early]
+        lset route end $pin
+        if {$root eq ""} {
+            set root [lindex $route 0]
+        } elseif {[lindex $route 0] ne $root} {
+            error "$clock paths start at [get_full_name [lindex $route 0]] and [get_full_name $root]"
+        }
+        foreach parent [lrange $route 0 end-1] child [lrange $route 1 end] {
+            dict set children $parent $child 1
+        }
+    }
+    if {[dict size $sinks] == 0} {
+        error "$clock reaches none of [llength $pins] pins"
+    }
+
+    # Latest late and earliest early sink below each pin, leaves first
+    set order [list $root]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set pin [lindex $order $index]
+        if {[dict exists $children $pin]} {
+            lappend order {*}[dict keys [dict get $children $pin]]
+        }
+    }
+    set below [dict create]
+    set result [dict create skew 0.0 late_sink "" early_sink "" shared "" credit 0.0]
+    foreach pin [lreverse $order] {
+        set branches {}
+        if {[dict exists $sinks $pin]} {
+            lassign [dict get $sinks $pin] late early
+            lappend branches [list $late $pin $early $pin]
+        }
+        if {[dict exists $children $pin]} {
+            foreach child [dict keys [dict get $children $pin]] {
+                lappend branches [dict get $below $child]
+            }
+        }
+        set latest   [lindex [lsort -real -index 0 -decreasing $branches] 0]
+        set earliest [lindex [lsort -real -index 2 -increasing $branches] 0]
+        dict set below $pin [list [lindex $latest 0] [lindex $latest 1] [lindex $earliest 2] [lindex $earliest 3]]
+        if {[llength $branches] < 2} continue
+
+        # Sinks below two different branches share the path up to here
+        set credit [own::credit $pin $clock]
+        for {set late_index 0} {$late_index < [llength $branches]} {incr late_index} {
+            for {set early_index 0} {$early_index < [llength $branches]} {incr early_index} {
+                if {$late_index == $early_index} continue
+                lassign [lindex $branches $late_index] late late_sink
+                lassign [lindex $branches $early_index] - - early early_sink
+                set skew [expr {$late - $early - $credit}]
+                if {$skew > [dict get $result skew]} {
+                    set result [dict create skew $skew late_sink $late_sink early_sink $early_sink \
+                                    shared $pin credit $credit]
+                }
+            }
+        }
+    }
+    lassign [dict get $below $root] latest - earliest
+    dict set result latest $latest
+    dict set result earliest $earliest
+    dict set result count [dict size $sinks]
+    return $result
+}
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------

@@ -4,7 +4,13 @@
 
 source [file join [file dirname [info script]] own.tcl]
 
-own::run rx_clock {
+# Insertion over every sink and spread over the capture flops, bounded as
+# own::tree_skew does
+proc rx_figures {sinks captures} {
+    return [dict create all [own::tree_skew $sinks rx_clk] captures [own::tree_skew $captures rx_clk]]
+}
+
+own::run rx_clock/[lindex [own::corner] 0] {
     set insertion_limit [own::limit RX_INSERTION_NS 3.5]
     set spread_limit    [own::limit RX_SPREAD_NS 0.5]
 
@@ -15,58 +21,77 @@ own::run rx_clock {
     set_propagated_clock [all_clocks]
     sta::find_timing
 
-    # Every sink of rx_clk, late arrival of its active edge
-    set sinks [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set latency [own::latency $pin rx_clk rise max]
-        if {$latency ne ""} {
-            dict set sinks [get_full_name $pin] $latency
+    # Every sink of rx_clk: flops and SRAM clock pins
+    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set candidates [concat [all_registers -edge_triggered -clock_pins] \
+                        [get_pins -of_objects $macros -filter "direction == input && is_clock"]]
+    set sinks {}
+    foreach pin [lsort -unique $candidates] {
+        if {[own::latency $pin rx_clk rise max] ne ""} {
+            lappend sinks $pin
         }
     }
-    if {[dict size $sinks] == 0} {
+    if {[llength $sinks] == 0} {
         error "rx_clk reaches no register"
     }
 
     # Capture flops of the lanes
     set lanes [get_ports {rx_data[*] rx_frame}]
-    set captures {}
+    set captures [dict create]
     foreach end [find_timing_paths -from $lanes -group_path_count 1000 -endpoint_path_count 2] {
         set flop [get_cells -of_objects [get_property $end endpoint]]
-        set clock_pin [get_full_name [get_pins -of_objects $flop -filter "direction == input && is_clock"]]
-        dict set captures $clock_pin [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+        set clock_pin [get_pins -of_objects $flop -filter "direction == input && is_clock"]
+        dict set captures [get_full_name $clock_pin] [list $clock_pin \
+            [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]]
     }
+    if {[dict size $captures] != 10} {
+        own::fail "[dict size $captures] lane capture flops found, 10 expected"
+    }
+    set capture_pins [lmap {name entry} $captures {lindex $entry 0}]
+
+    # Derated as the constraints give it, then nominal for comparison
+    set derated [rx_figures $sinks $capture_pins]
+    set capture_times [dict create]
+    dict for {name entry} $captures {
+        set pin [lindex $entry 0]
+        dict set capture_times $name [list [own::latency $pin rx_clk rise max] [own::latency $pin rx_clk rise min]]
+    }
+    unset_timing_derate
+    sta::find_timing
+    sta::worst_slack_cmd max
+    set nominal [rx_figures $sinks $capture_pins]
 
     puts ""
-    puts "rx_clk insertion at [lindex $corner 0], late arrivals, parasitics from $source ($spef)"
+    puts "rx_clk at [lindex $corner 0], parasitics from $source ($spef)"
+    puts "Derates 0.95 early and 1.05 late, nominal in brackets"
     puts ""
-    puts [format "%-40s %-5s %9s" "capture flop clock pin" edge insertion]
-    set capture_times {}
-    foreach pin [lsort [dict keys $captures]] {
-        if {![dict exists $sinks $pin]} {
-            own::fail "rx_clk does not reach $pin"
+    puts [format "%-40s %-5s %9s %9s" "capture flop clock pin" edge late early]
+    foreach name [lsort [dict keys $captures]] {
+        lassign [dict get $capture_times $name] late early
+        if {$late eq "" || $early eq ""} {
+            own::fail "rx_clk does not reach $name"
             continue
         }
-        set latency [dict get $sinks $pin]
-        lappend capture_times $latency
-        puts [format "%-40s %-5s %9.3f" $pin [dict get $captures $pin] $latency]
-    }
-    if {[llength $capture_times] != 10} {
-        own::fail "[llength $capture_times] lane capture flops found, 10 expected"
+        puts [format "%-40s %-5s %9.3f %9.3f" $name [lindex [dict get $captures $name] 1] $late $early]
     }
 
-    set all_times [dict values $sinks]
-    set insertion [tcl::mathfunc::max {*}$all_times]
-    set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $sinks] 0]
-    set spread [expr {[llength $capture_times] ?
-        [tcl::mathfunc::max {*}$capture_times] - [tcl::mathfunc::min {*}$capture_times] : 0.0}]
-
+    set all [dict get $derated all]
+    set spread [dict get $derated captures]
     puts ""
-    puts [format "%-40s %9s %9s %9s" figure value limit sinks]
-    puts [format "%-40s %9.3f %9.3f %9d" "insertion, every rx_clk sink" $insertion $insertion_limit [llength $all_times]]
-    puts [format "%-40s %9.3f" "  earliest sink" [tcl::mathfunc::min {*}$all_times]]
-    puts "  latest sink $latest"
-    puts [format "%-40s %9.3f %9.3f %9d" "spread, lane capture flops" $spread $spread_limit [llength $capture_times]]
+    puts "Latest sink [get_full_name [dict get $all late_sink]]"
+    puts "Capture spread pair: late [get_full_name [dict get $spread late_sink]],\
+          early [get_full_name [dict get $spread early_sink]],\
+          shared to [get_full_name [dict get $spread shared]], credit [format %.3f [dict get $spread credit]] ns"
+    puts ""
+    puts [format "%-36s %9s %9s %9s %7s" figure derated nominal limit sinks]
+    puts [format "%-36s %9.3f %9.3f %9.3f %7d" "insertion, every rx_clk sink" [dict get $all latest] \
+              [dict get $nominal all latest] $insertion_limit [dict get $all count]]
+    puts [format "%-36s %9.3f %9.3f" "  earliest sink, early" [dict get $all earliest] [dict get $nominal all earliest]]
+    puts [format "%-36s %9.3f %9.3f %9.3f %7d" "spread, lane capture flops, CRPR" [dict get $spread skew] \
+              [dict get $nominal captures skew] $spread_limit [dict get $spread count]]
 
+    set insertion [dict get $all latest]
+    set capture_spread [dict get $spread skew]
     own::check {$insertion <= $insertion_limit} [format "insertion %.3f ns over %.3f" $insertion $insertion_limit]
-    own::check {$spread <= $spread_limit} [format "capture spread %.3f ns over %.3f" $spread $spread_limit]
+    own::check {$capture_spread <= $spread_limit} [format "capture spread %.3f ns over %.3f" $capture_spread $spread_limit]
 }
