@@ -26,6 +26,44 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Early registers to the mean
+# ----------------------------------------------------------------------------
+
+# Below the clock port no two sinks share a buffer, so with 5% derates the
+# skew inside the partition is the nominal spread plus about a tenth of the
+# insertion. The plan's 0.35 ns then leaves about 0.18 ns of nominal spread,
+# and the tree builder gives 0.24 ns, with a tail of early registers. A
+# register clocked more than 0.07 ns ahead of the mean at the slow corner
+# gets a buffer on its own clock pin, about 0.1 ns.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set register_times [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[$pin instance] cell] name] eq "RM_IHPSG13_1P_1024x32_c2_bm_bist"} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $times core_clk slow]} {
+        dict set register_times $pin [expr {[dict get $times core_clk slow] * 1e9}]
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}[dict values $register_times]] / [dict size $register_times]}]
+
+set delayed 0
+dict for {pin time} $register_times {
+    if {$register_mean - $time <= 0.07} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 \
+        -location $location -buffer_name early_clock_delay
+    incr delayed
+}
+puts [format "early registers: %d of %d more than 0.07 ns ahead of the mean %.3f ns, each buffered" \
+    $delayed [dict size $register_times] $register_mean]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 

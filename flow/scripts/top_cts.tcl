@@ -107,11 +107,15 @@ foreach index {0 1 2 3} {
 # Top registers are clocked with the partitions' registers, at the mean of
 # the partition pins' arrival plus the partition's own tree. The target is
 # held to 4.8 ns, the plan's total, in case the view gives a tree that is
-# not built yet.
+# not built yet. Placement estimates read the top's register trees 0.10 ns
+# slower, against the partition pins, than the routed extraction does (run
+# r10: 1.308 ns from the pins to the registers' mean estimated, 1.210 ns
+# extracted, on the same final netlist), so the target is raised by that
+# much.
 lassign [partition_tree] tree_min tree_max
 set tree_mean [expr {$tree_min > 0 ? ($tree_min + $tree_max) / 2.0 : $tree_max}]
 set pin_mean  [lindex [statistics $partition_pins slow] 0]
-set target    [expr {min($pin_mean + $tree_mean, 4.8)}]
+set target    [expr {min($pin_mean + $tree_mean + 0.10, 4.8)}]
 puts [format "core registers: partition pins at %.3f ns, partition tree %.3f to %.3f ns, target %.3f ns" \
     $pin_mean $tree_min $tree_max $target]
 
@@ -119,6 +123,7 @@ set delay_cells {
     0.60 sg13g2_dlygate4sd3_1
     0.25 sg13g2_dlygate4sd1_1
     0.12 sg13g2_buf_4
+    0.05 sg13g2_buf_2
 }
 
 foreach index {0 1 2 3} {
@@ -168,8 +173,9 @@ estimate_parasitics -placement
 # The tree builder leaves the odd register on an upper level of its tree,
 # clocked well ahead of the rest, while sign-off holds registers on port
 # paths within 0.5 ns of the mean and the plan holds every core sink,
-# partitions included, within 0.8 ns. A register more than 0.3 ns early
-# gets a delay cell on its own clock pin.
+# partitions included, within 0.8 ns. With 5% derates that skew counts a
+# tenth of the insertion as well, so a register more than 0.1 ns early gets
+# a delay cell on its own clock pin.
 set core_pins {}
 foreach index {0 1 2 3} {
     lappend core_pins {*}[sinks_below [$::block findNet core_registers$index]]
@@ -179,7 +185,7 @@ set delayed 0
 foreach pin $core_pins {
     for {set added 0} {$added < 3} {incr added} {
         set short [expr {$core_mean - [arrival $pin slow]}]
-        if {$short < 0.30} break
+        if {$short < 0.10} break
         set cell [expr {$short >= 0.45 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
         set iterm [[$::block findInst [file dirname $pin]] findITerm [file tail $pin]]
         insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $cell \
@@ -197,13 +203,26 @@ puts [format "early core registers: %d delay cells on clock pins, core mean %.3f
 # The plan's skew counts macro clock pins too, so each payload macro's read
 # clock leg is delayed to the core registers' mean. Its read data then
 # reaches the read register a little later in the cycle, with over 2 ns of
-# the period left.
+# the period left. A delay cell is too weak for the long wire to the
+# macro's pin, so a buffer drives that wire and the delay cells go ahead of
+# it. Each inserted cell takes the place nearest the loads on its net.
 foreach index {0 1 2 3} {
     set pin u_paybuf$index/u_sram/u_macro/B_CLK
     set leg_driver [[$::block findInst core_payload${index}_driver] getLocation]
     set location [list [expr {[lindex $leg_driver 0] / double($::dbu)}] [expr {[lindex $leg_driver 1] / double($::dbu)}]]
+    insert_buffer -net core_payload$index -buffer_cell sg13g2_buf_8 -location $location \
+        -buffer_name core_payload${index}_wire
+    estimate_parasitics -placement
+
+    set wire_driver ""
+    foreach iterm [[$::block findNet core_payload$index] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set wire_driver [$iterm getInst]
+        }
+    }
+    set leg [[[$wire_driver findITerm A] getNet] getName]
     for {set added 0} {$added < 6} {incr added} {
-        set short [expr {$core_mean - 0.10 - [arrival $pin slow]}]
+        set short [expr {$core_mean - [arrival $pin slow]}]
         set cell ""
         foreach {least name} $delay_cells {
             if {$short >= $least} {
@@ -212,17 +231,12 @@ foreach index {0 1 2 3} {
             }
         }
         if {$cell eq ""} break
-        insert_buffer -net core_payload$index -buffer_cell $cell -location $location \
+        insert_buffer -net $leg -buffer_cell $cell -location $location \
             -buffer_name core_payload${index}_delay$added
         estimate_parasitics -placement
     }
-
-    # A delay cell is too weak for the long wire to the macro's pin.
-    if {$added} {
-        insert_buffer -net core_payload$index -buffer_cell sg13g2_buf_8 -location $location \
-            -buffer_name core_payload${index}_wire
-        estimate_parasitics -placement
-    }
+    puts [format "payload read clock %d: %d delay cells, %.3f ns against the core mean %.3f ns" \
+        $index $added [arrival $pin slow] $core_mean]
 }
 
 # ----------------------------------------------------------------------------
