@@ -109,6 +109,9 @@ export DLFA_FLOW_SDC          = $(DLFA_ROOT)/flow/dlfa_carrier/flow.sdc
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Antenna diodes at the bank pins, which the banks' LEF gives no gate area
+export PRE_GLOBAL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_route.tcl
+
 # Hold at the fast corner is checked once more on extracted parasitics
 export POST_DETAIL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_post_route.tcl
 export DLFA_HOLD_MARGIN      = 0.05

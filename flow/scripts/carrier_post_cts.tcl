@@ -32,36 +32,76 @@ foreach inst [$block getInsts] {
 # Below the clock port no two sinks share a buffer, so with 5% derates the
 # skew inside the partition is the nominal spread plus about a tenth of the
 # insertion. The plan's 0.35 ns then leaves about 0.18 ns of nominal spread,
-# and the tree builder gives 0.24 ns, with a tail of early registers. A
-# register clocked more than 0.07 ns ahead of the mean at the slow corner
-# gets a buffer on its own clock pin, about 0.1 ns.
+# and the tree builder gives 0.24 ns, with a tail of early registers that
+# share a few leaf nets. A leaf whose registers are on average more than
+# 0.04 ns ahead of the mean at the slow corner, with one of them more than
+# 0.07 ns, gets a buffer ahead of all its sinks, about 0.1 ns. Other
+# registers more than 0.07 ns ahead get one on their own clock pin. A buffer
+# per pin, as first tried, took the partition to 53.01% of its core.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 set register_times [dict create]
+set register_pins  [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[[[$pin instance] cell] name] eq "RM_IHPSG13_1P_1024x32_c2_bm_bist"} continue
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {[dict exists $times core_clk slow]} {
-        dict set register_times $pin [expr {[dict get $times core_clk slow] * 1e9}]
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set register_times $iterm [expr {[dict get $times core_clk slow] * 1e9}]
+        dict set register_pins $iterm $pin
     }
 }
 set register_mean [expr {[tcl::mathop::+ {*}[dict values $register_times]] / [dict size $register_times]}]
 
-set delayed 0
-dict for {pin time} $register_times {
-    if {$register_mean - $time <= 0.07} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [$iterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 \
-        -location $location -buffer_name early_clock_delay
-    incr delayed
+set early_nets [dict create]
+dict for {iterm time} $register_times {
+    if {$register_mean - $time > 0.07} {
+        dict lappend early_nets [$iterm getNet] $iterm
+    }
 }
-puts [format "early registers: %d of %d more than 0.07 ns ahead of the mean %.3f ns, each buffered" \
-    $delayed [dict size $register_times] $register_mean]
+
+set leaves 0
+set single 0
+dict for {net early} $early_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set shortfall 0.0
+    set registers 0
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        if {[dict exists $register_times $iterm]} {
+            set shortfall [expr {$shortfall + $register_mean - [dict get $register_times $iterm]}]
+            incr registers
+        }
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+
+    if {$registers == [llength $loads] && $shortfall / $registers > 0.04} {
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+            -location [list [expr {$x / $registers}] [expr {$y / $registers}]] -buffer_name early_leaf_delay
+        incr leaves
+        continue
+    }
+    foreach iterm $early {
+        set box [$iterm getBBox]
+        insert_buffer -load_pins [list [dict get $register_pins $iterm]] -buffer_cell sg13g2_buf_1 \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name early_clock_delay
+        incr single
+    }
+}
+puts [format "early registers: %d leaves and %d single registers buffered, mean %.3f ns over %d registers" \
+    $leaves $single $register_mean [dict size $register_times]]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -85,6 +85,42 @@ foreach inst [$block getInsts] {
 }
 
 puts "top_route: $count diodes beside the partitions' pins"
+
+# ----------------------------------------------------------------------------
+# Antenna diodes beside the payload macros' address and control pins
+# ----------------------------------------------------------------------------
+
+# The payload macro's LEF has no antenna values either, and the stricter
+# antenna deck found an address register inside one at a ratio of 219.4
+# against 200 (run r10). Each address and control input gets a diode beside
+# its pin, outside the macro's halo.
+set payload_count 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_(ADDR\[\d+\]|REN|WEN|MEN)$} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {([$pin yMin] + [$pin yMax]) / 2 < $middle} {
+            set y [expr {[$box yMin] - round(14.0 * $dbu)}]
+        } else {
+            set y [expr {[$box yMax] + round(14.0 * $dbu)}]
+        }
+        set cell [odb::dbInst_create $block $diode "antenna_payload_$payload_count"]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr payload_count
+    }
+}
+
+puts "top_route: $payload_count diodes beside the payload macros' pins"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,47 @@
+# ============================================================================
+# carrier_route.tcl : antenna diodes at the bank address and control pins
+# ============================================================================
+
+# The bank macro's LEF gives its pins no antenna gate area, so the router
+# and check_antennas see nothing behind them. In the GDS, the address
+# registers inside the bank broke the kit's antenna ratio with the stricter
+# deck (250.7 against 200 on the Metal4 wire of a row address, run r10),
+# where the net was joined to its driver only through a higher metal. Each
+# address and control input gets a diode beside its pin, which joins the
+# pin's wire before the upper metal does.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x32_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![regexp {^A_(ADDR\[\d+\]|REN|WEN|MEN)$} $name]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+
+        # Beside the pin, outside the bank's halo, on the pin edge
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {([$pin yMin] + [$pin yMax]) / 2 < $middle} {
+            set y [expr {[$box yMin] - round(12.0 * $dbu)}]
+        } else {
+            set y [expr {[$box yMax] + round(12.0 * $dbu)}]
+        }
+        set cell [odb::dbInst_create $block $diode "antenna_bank_$count"]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr count
+    }
+}
+
+puts "carrier_route: $count diodes beside the bank address and control pins"
+global_connect
+detailed_placement
+check_placement -verbose
