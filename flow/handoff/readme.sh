@@ -42,7 +42,7 @@ describe() {
     case $file in
         "$level.gds")          echo "layout with the $merged merged" ;;
         "$level.lef")          echo "abstract view" ;;
-        "$level.v")            echo "final netlist" ;;
+        "$level.v")            echo "final netlist, antenna diodes included" ;;
         "$level"_nominal.spef) echo "parasitics of the flow's extraction, nominal rules" ;;
         "$level"_*_source.sdc)
             stem=${file#"$level"_}

@@ -3,7 +3,6 @@
 # ============================================================================
 
 set level  $::env(DLFA_LEVEL)
-set mode   $::env(DLFA_MODE)
 set corner $::env(DLFA_CORNER)
 set sdc    $::env(DLFA_SDC)
 set spef   $::env(DLFA_SPEF)
@@ -13,41 +12,9 @@ set out    $::env(DLFA_OUT)
 # Liberty of the corner
 # ----------------------------------------------------------------------------
 
-switch $corner {
-    slow {
-        set cells  slow_1p08V_125C
-        set macros slow_1p08V_125C
-    }
-    fast {
-        set cells  fast_1p32V_m40C
-        set macros fast_1p32V_m55C
-    }
-    default {
-        error "DLFA_CORNER must be slow or fast, not $corner"
-    }
-}
+source [file join [file dirname [info script]] libraries.tcl]
 
-set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set libraries [list $platform/lib/sg13g2_stdcell_$cells.lib]
-
-switch $level {
-    dlfa_carrier {
-        lappend libraries $srams/RM_IHPSG13_1P_1024x32_c2_bm_bist_$macros.lib
-    }
-    dlfa_top {
-        lappend libraries $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_$macros.lib
-        lappend libraries $::env(DLFA_BUILD)/flow/dlfa_carrier/dlfa_carrier_$corner.lib
-    }
-    default {
-        error "DLFA_LEVEL must be dlfa_carrier or dlfa_top, not $level"
-    }
-}
-
-foreach library $libraries {
-    if {![file isfile $library]} {
-        error "no Liberty file $library"
-    }
+foreach library [corner_libraries $level $corner] {
     read_liberty $library
 }
 
@@ -61,19 +28,7 @@ if {$design ne $level} {
     error "$::env(DLFA_ODB) holds $design, not $level"
 }
 
-# The reader only warns about a SPEF name that the netlist lacks and leaves
-# that net without parasitics, which would move the clock arrivals.
-sta::redirect_string_begin
-set failed [catch {read_spef $spef} message]
-set log [sta::redirect_string_end]
-puts -nonewline $log
-if {$failed} {
-    error $message
-}
-set lost [regexp -all -inline -line {^.*\.spef line \d+, .*$} $log]
-if {[llength $lost]} {
-    error "[llength $lost] lines of $spef do not match the netlist, first: [lindex $lost 0]"
-}
+read_matching_spef $spef
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
@@ -96,6 +51,7 @@ close $handle
 file delete $body
 
 set committed [file join [file tail [file dirname $sdc]] [file tail $sdc]]
+set cells     [lindex [corner_names $corner] 0]
 set handle [open $out w]
 puts $handle "# [file tail $out] : written by make handoff, not to be edited"
 puts $handle "#"
