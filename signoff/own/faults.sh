@@ -67,7 +67,7 @@ between() {
 read -r derated nominal < <(sed -n 's/^Worst \([-+0-9.]*\) ns derated ([^)]*), \([-+0-9.]*\) ns nominal.*/\1 \2/p' \
     "$work/lane_skew.figures.log")
 if limit=$(between "${derated:-}" "${nominal:-}"); then
-    OWN_LIMIT_LANE_SKEW_NS=$limit expect_failure lane_skew_derated "lane edge figures over $limit" \
+    OWN_LIMIT_LANE_SKEW_NS=$limit expect_failure lane_skew_derated "lane edge figures over" \
         "$here/sessions.sh" lane_skew openroad "$here/lane_skew.tcl" slow
 else
     echo "MISSED  lane_skew_derated: no derated and nominal figures apart in $work/lane_skew.figures.log"

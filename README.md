@@ -10,20 +10,23 @@ four hardened partitions, `dlfa_carrier`, and 20 SRAM macros.
 
 ![Top level dlfa_top after routing and its ECO stage, run r09](runs/pictures/r09_top_routed.png)
 
-**Status: both levels signed off at their targets.** Run r09 is
-`make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-4d2d861 with an empty build folder: both levels to GDS, the top's scripted
-ECO stage, the full sign-off of each level and every own check, as one
-command, in 152 minutes. The partition `dlfa_carrier` gives SIGNOFF PASS
-(29 checks) and the top level `dlfa_top` SIGNOFF PASS (30 checks), both
-recorded in `runs/signoff.csv`. The project's own checks (lane skew, clock
-insertion and skew flat through the hierarchy, flat timing in both modes at
-slow and fast, utilization and outlines, scan shift through every chain,
-and the reach of the resets at the link and ring crossings) all pass, and
-the four-state reset check passes in CI. `signoff/pending` is empty. The
-test command below passed through `.ci/run` in a clean clone with an empty
-HOME at commit 4d2d861 and again at 71b95b6, in 13 minutes each. Commits
-after 4d2d861 change documents and run records only.
+**Status: not signed off at every target; release run r12 in progress.**
+Run r10 (commit c620ae1 with the own checks of be8bd72, a fresh build
+folder) gives SIGNOFF PASS at both levels, the partition with 30 checks and
+the top with 31, the locked outline goals included. Measured as the timer
+bounds it, with the 5% derates and the shared clock path credited, the
+`core_clk` skew through the hierarchy then misses: 0.892 ns against 0.8 ns at
+the slow corner, and 0.378 ns inside a partition against the plan's 0.35 ns.
+The strict antenna deck on the top's merged GDS (the stand-in for what the
+top's antenna check cannot see) finds 34 markers, worst ratio 250.7 against
+200, all on address registers inside the SRAM macros and none behind a
+partition's input. Every other own check passes on r10. The clock and antenna
+fixes were tried in run r11 (flat skew 0.456 ns derated on the trial top) and
+are in the flow as of commit 0b27f40. Run r12, `make -j2 signoff` with the
+release bars from a clean checkout of 0b27f40, was still running when this
+was written, so the figures below are r10's unless a row names another run.
+`signoff/pending` holds one row, the antenna item, whose reason starts with
+'tool:'.
 
 The cases of the plan's second review (R1 to R4 of the review record) each
 have a directed check that passes on the design and fails on RTL with the
@@ -37,36 +40,39 @@ report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The figures are from run r09 unless the row names another. Runs r02 to r07
-are kept in `runs/` as the steps that led here. Run r09 reproduced the
-partition of r06 exactly and the figures of r07's top.
+The figures are from run r10 unless the row names another. Clock and lane
+figures are given with the constraints' 5% derates as the timer bounds them,
+and judged so, with the nominal figure in brackets. Runs r02 to r09 are kept
+in `runs/` as the steps that led here.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Symbol assembly, strobe to ready | at most 1,400 cycles | 1,261 cycles | r09 sign-off `bench` and `goals` |
-| Bench runs | all pass | 12 of 12 at each level | r09 sign-off `bench` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off `mutants` |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r09 sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.9%, 99.5% (top); 99.9%, 99.7% (partition) | r09 sign-off `coverage` |
+| Symbol assembly, strobe to ready | at most 1,400 cycles | 1,261 cycles | r10 sign-off `bench` and `goals` |
+| Bench runs | all pass | 15 of 15 (partition), 18 of 18 (top) | r10 sign-off `bench` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r10 sign-off `mutants` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r10 sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.9%, 99.5% (top); 99.9%, 99.7% (partition) | r10 sign-off `coverage` |
 | No output unknown after reset | none | none | `make xcheck` (CI) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | r09 |
-| Partition setup, hold slack | 0, 0 | +0.605 ns (slow), +0.062 ns (fast) | r09 |
-| Partition utilization, routed | 53% | 52.95% | r09, own check |
-| Partition clock skew inside | 0.35 ns (budget) | 0.243 ns | r09, own check |
-| Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, pass | r09 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded | r09 |
-| Top setup slack, slow | 0 | +0.547 ns (shift), +0.906 ns (func) | r09 |
-| Top hold slack, fast | 0 | +0.045 ns | r09 |
-| Top route violations, antenna | 0, 0 | 0, 0 | r09 |
-| Top DRC, LVS | clean | clean (partition and payload macro as black boxes) | r09 |
-| Top static IR drop | 1.5% | 0.237% | r09 |
-| Per-lane skew, slow and fast | ±0.6 ns | -0.344 ns worst (rx_data[0] fall, slow), -0.131 ns at fast | r09, own check |
-| rx_clk insertion, spread | 3.5 ns, 0.5 ns | 2.970 ns over 416 sinks, 0.098 ns at the capture flops | r09, own check |
-| core_clk insertion, skew, flat | 5.1 ns, 0.8 ns | 3.036 ns, 0.734 ns | r09, own check |
-| Flat timing, both modes, slow and fast | 0 | worst setup +0.470 ns (shift, slow), worst hold +0.043 ns (shift, fast) | r09, own check |
-| Outlines | partition 1.5:1, top 2:1, channels at most 30 um | partition 1,761.48 x 1,174.32 um (1.500:1), top 2,571.84 x 5,143.68 um (2.000:1), channels 29.82 um | r09, own check |
-| Scan shift through every chain | all chains | 8 chains of 2,456 to 2,506 flops (19,868), all shift | r09, own check |
-| Link reset reach, ring crossing registers | synchronizer only, no reset | one data pin, 84 registers without reset | r09, own check; CI |
+| Outlines fixed at RTL freeze (locked goal `die_area_um2`) | partition 2,068,000 to 2,069,100 um2, top 13,228,000 to 13,229,500 um2 | 2,068,541 um2 (1,761.48 x 1,174.32 um), 13,228,722 um2 (2,571.84 x 5,143.68 um) | r10 sign-off `goals` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r10 |
+| Partition setup, hold slack | 0, 0 | +0.605 ns (slow), +0.062 ns (fast) | r10 |
+| Partition utilization, routed | 53% | 52.95% | r10, own check |
+| Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, 0.098% | r10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r10 |
+| Top setup slack, slow | 0 | +0.547 ns (shift) | r10 |
+| Top hold slack, fast | 0 | +0.045 ns | r10 |
+| Top DRC, LVS | clean | clean (partition and payload macro as black boxes) | r10 |
+| Top static IR drop | 1.5% | 0.237% | r10 |
+| Antennas behind the partition edge and macro pins, strict deck on the merged top GDS (stand-in, `signoff/pending`) | ratio 200 | **34 markers, worst 250.7**, all inside SRAM macros on address inputs, none behind a partition input | r10, own check `antenna` |
+| Per-lane skew, slow and fast | ±0.6 ns | -0.388 ns (-0.344) worst at slow, -0.148 ns (-0.131) at fast, rx_data[0] fall | r10, own check |
+| rx_clk insertion, capture spread (CRPR) | 3.5 ns, 0.5 ns | 2.970 ns (2.829), 0.121 ns (0.094) at slow; 1.379 ns, 0.045 ns at fast | r10, own check |
+| core_clk insertion, flat | 5.1 ns | 3.036 ns (2.892) at slow, 1.373 ns at fast | r10, own check |
+| core_clk skew, flat, every flop and SRAM (CRPR) | 0.8 ns | **0.892 ns** (0.699) at slow, 0.465 ns at fast; 0.456 ns on the trial top | r10, own check; r11b |
+| core_clk skew inside a partition (plan budget) | 0.35 ns | **0.378 ns** (0.231) at slow; 0.296 ns on the trial partition | r10, own check; r11a |
+| Flat timing, both modes, slow and fast | 0 | worst setup +0.470 ns (shift, slow), worst hold +0.043 ns (shift, fast) | r10, own check |
+| Channels | at most 30 um | 29.82 um | r10, own check |
+| Scan shift through every chain | all chains | 8 chains of 2,456 to 2,506 flops (19,868), all shift | r10, own check |
+| Link reset reach, ring crossing registers | synchronizer only, no reset | one data pin, 84 registers without reset | r10, own check; CI |
 
 ## Build and test
 
