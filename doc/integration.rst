@@ -41,8 +41,9 @@ File                             Set         Contents
 ``LEVEL_slow.lib``               both        timing model at 1.08 V, 125 C
 ``LEVEL_typ.lib``                both        timing model at 1.20 V, 25 C
 ``LEVEL_fast.lib``               both        timing model at 1.32 V, -40 C (SRAMs at -55 C)
-``LEVEL.v``                      both        final netlist. The top's instantiates
-                                             ``dlfa_carrier`` and the SRAMs by name
+``LEVEL.v``                      both        sign-off netlist, antenna diodes included.
+                                             The top's instantiates ``dlfa_carrier``
+                                             and the SRAMs by name
 ``LEVEL_nominal.spef``           both        parasitics of the flow's extraction, nominal rules
 ``LEVEL_slow.spef``              both        sign-off parasitics, slow corner, maximum RC
 ``LEVEL_fast.spef``              both        sign-off parasitics, fast corner, minimum RC
@@ -101,8 +102,12 @@ the sign-off installation's procedures and are given for reference.
 The reports are the unfiltered logs of the own checks at each corner, each
 ending with its OWN PASS or OWN FAIL verdict. ``make handoff`` stops when the
 GDS lacks the drawn layout of a macro, when a written constraints file names a
-sign-off procedure or lacks a clock or the port delays of its source, or when
-a parasitics file or report is older than the database that it belongs to.
+sign-off procedure or lacks a clock or the port delays of its source, when a
+parasitics file or report is older than the database that it belongs to, or
+when the netlist, a SPEF and a written constraints file of one corner give any
+warning when read together in plain sta. The netlist is the sign-off's own
+export, because the flow's ``6_final.v`` leaves out the antenna diodes that
+the SPEF names.
 
 1.3 Checks
 ----------
@@ -122,7 +127,8 @@ flat timing through the hierarchy is left to the own checks.
    * - GDS
      - ``drc`` with the kit's deck and ``lvs`` against the database, at each
        level. Both first hold the GDS to the database. The own ``antenna``
-       check on the top's merged GDS, which was added after run r09.
+       check, a stricter form of the kit's antenna deck, on the top's merged
+       GDS.
      - At the top, ``drc`` and ``lvs`` treat the partitions and the payload
        macros as black boxes. The partition passed both on the same GDS in
        its sign-off run, and the payload macro is the kit's. The top's
@@ -159,12 +165,17 @@ flat timing through the hierarchy is left to the own checks.
      - --
 
 The top's ``antenna`` check sees a partition pin only as its LEF states it, so
-it cannot see the gates behind a partition's inputs. The top places an antenna
-diode beside each partition input and beside each gate that a partition
-output drives. The own ``antenna`` check stands in for the view that the top
-lacks. It runs a stricter form of the kit's antenna deck on the top's merged
-GDS, in which a driver's diffusion counts only through the metal that joins it
-and never as a diode for the whole net.
+it cannot see the gates behind a partition's inputs. The same holds for the
+SRAM macros, whose LEFs give their pins no gate area. The top places an
+antenna diode beside each partition input and beside each gate that a
+partition output drives, and each level places one beside every address and
+control pin of its SRAM macros. The own ``antenna`` check stands in for the
+view that the top lacks. It runs a stricter form of the kit's antenna deck on
+the top's merged GDS, in which a driver's diffusion counts only through the
+metal that joins it and never as a diode for the whole net. In run r10, before
+the SRAM pin diodes, it found no marker behind a partition input and 34
+markers on address registers inside the SRAM macros, the worst at a ratio of
+250.7 against 200.
 
 The ``power`` check leaves out glitch power. Figures that rest on the
 partition's abstract are marked as estimates in this document. Both SRAMs
@@ -286,12 +297,15 @@ At the top, rows are cut in a halo of 10.08 um in x and 11.34 um in y around
 each partition and payload macro. Each partition's halo also carries a hard
 placement blockage on its west, north and south sides, and the channels
 between partitions are blocked to cells. The 16.8 um of rows east of the
-partitions hold only the IFFT port buffers and their antenna diodes. Over a
+partitions hold only the IFFT port buffers and their antenna diodes. A row of
+diodes lies outside each payload macro's halo along its pin edge. Over a
 payload macro, Metal2 and Metal4 are closed to routing except on a 10 um rim
 at its edge, so wires that cross a macro take TopMetal1.
 
 In the partition, rows are cut in a halo of 20.16 um in x and 10.08 um in y
-around each bank, and the x halo is the gap between the two bank columns.
+around each bank, and the x halo is the gap between the two bank columns. The
+bank's address and control pins each have a diode in the first rows outside
+the halo.
 
 All halos lie inside the die.
 

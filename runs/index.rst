@@ -154,3 +154,53 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 172,052
      - :doc:`r09_clean_head`
+   * - r10
+     - dlfa_carrier
+     - GDS, full sign-off, own checks under OCV
+     - +0.605
+     - 0.00
+     - +0.062
+     - 0
+     - 0
+     - 512,218
+     - :doc:`r10_ocv_figures`
+   * - r10
+     - dlfa_top
+     - GDS, ECO, full sign-off, own checks under OCV
+     - +0.547
+     - 0.00
+     - +0.045
+     - 0
+     - 0
+     - 172,052
+     - :doc:`r10_ocv_figures`
+   * - r11a
+     - dlfa_carrier
+     - GDS, trial, no sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 513,475
+     - :doc:`r11_clock_trials`
+   * - r11b
+     - dlfa_top
+     - GDS, trial, no ECO, no sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`r11_clock_trials`
+   * - r11c
+     - dlfa_carrier
+     - GDS, trial, no sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 513,049
+     - :doc:`r11_clock_trials`

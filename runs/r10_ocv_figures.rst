@@ -2,9 +2,9 @@
 .. r10_ocv_figures.rst : clock and lane figures under OCV, antennas
 .. ============================================================================
 
-=========================================================
+==========================================================
 r10: clock and lane figures under OCV, strict antenna deck
-=========================================================
+==========================================================
 
 Run r10 is ``make -j2 signoff`` in a fresh build folder of commit c620ae1,
 whose flow inputs equal r09's, with the own checks of commit be8bd72 in the

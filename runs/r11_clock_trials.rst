@@ -2,9 +2,9 @@
 .. r11_clock_trials.rst : trial runs of the clock and antenna fixes
 .. ============================================================================
 
-=============================================
+===============================================
 r11: trials of the core clock and antenna fixes
-=============================================
+===============================================
 
 Run r11 holds three trials on copies of r10's databases, each run by ORFS in
 a scratch folder from the stage that its change reads. They decided the flow
@@ -79,19 +79,46 @@ Before and after
 The figures of r10 and the trials are given in the following table, at slow
 with derates.
 
-===================================  ==========  ==========  ==========  ========
-Figure                               r10         r11a        r11b        Limit
-===================================  ==========  ==========  ==========  ========
-``core_clk`` skew, flat              0.892 ns    --          0.456 ns    0.8 ns
-Skew inside a partition              0.378 ns    0.296 ns    0.377 ns    0.35 ns
-                                                 (alone)     (r10's)
-Top sinks, earliest early            2.083 ns    --          2.432 ns    --
-Partition utilization                52.95%      53.01%      --          53%
-===================================  ==========  ==========  ==========  ========
+===================================  ==========  ==========  ==========  ==========  ========
+Figure                               r10         r11a        r11b        r11c        Limit
+===================================  ==========  ==========  ==========  ==========  ========
+``core_clk`` skew, flat              0.892 ns    --          0.456 ns    --          0.8 ns
+Skew inside a partition              0.378 ns    0.296 ns    0.377 ns    0.380 ns    0.35 ns
+                                                 (alone)     (r10's)     (alone)
+Top sinks, earliest early            2.083 ns    --          2.432 ns    --          --
+Partition utilization                52.95%      53.01%      --          52.99%      53%
+Strict antenna deck, partition       250.74      --          --          205.80      200
+===================================  ==========  ==========  ==========  ==========  ========
+
+Trial r11c routed
+=================
+
+The release run r12 was started from commit 0b27f40 before r11c had routed.
+Both build the same partition from the same inputs, and their tree stages
+agree (29 leaves and 31 registers). Routed, r11c gives::
+
+    dlfa_carrier utilization                               52.99%           53.00%
+    derated: skew 0.380  latest 1.903  earliest 1.487   (partition alone, slow)
+    nominal: skew 0.247
+
+The leaf buffers overshoot. A leaf that the placement estimates put 0.04 to
+0.07 ns early took about 0.17 ns from its sg13g2_buf_2 once routed, so the
+latest registers (``u_desc_table/g_entry[7].g_built.shadow``) moved from
+1.83 to 1.90 ns, and the skew inside the partition stayed at r10's. Only the
+per-register buffers of r11a met the plan's 0.35 ns, and they did not fit in
+53%.
+
+The strict antenna deck on r11c's partition GDS (12 minutes) gives 8
+markers on 2 gates, against 26 on 6 in r10. The row address registers are
+mended. What is left is a column register of bank 1 next to its ``A_DIN<24>``
+pin, at 205.80 against 200, which the diodes on the address and control pins
+do not reach::
+
+    Ant.b_Metal4            200        2       205.80  1672.24, 837.13
+    OWN FAIL antenna: 8 markers break the deck's limit, worst ratio 205.8 (Ant.b_Metal4, limit 200)
 
 Not run
 =======
 
-No trial ran the ``signoff`` command. r11b ran without the ECO stage. r11c's
-routed figures and its antenna markers were not in hand when the release run
-was started, since it builds the same partition from the same inputs.
+No trial ran the ``signoff`` command. r11b ran without the ECO stage, and
+r11c was not timed flat through a top.

@@ -20,13 +20,17 @@ the slow corner, and 0.378 ns inside a partition against the plan's 0.35 ns.
 The strict antenna deck on the top's merged GDS (the stand-in for what the
 top's antenna check cannot see) finds 34 markers, worst ratio 250.7 against
 200, all on address registers inside the SRAM macros and none behind a
-partition's input. Every other own check passes on r10. The clock and antenna
-fixes were tried in run r11 (flat skew 0.456 ns derated on the trial top) and
-are in the flow as of commit 0b27f40. Run r12, `make -j2 signoff` with the
-release bars from a clean checkout of 0b27f40, was still running when this
-was written, so the figures below are r10's unless a row names another run.
-`signoff/pending` holds one row, the antenna item, whose reason starts with
-'tool:'.
+partition's input. Every other own check passes on r10.
+
+The fixes were tried in run r11 and are in the flow as of commit 0b27f40.
+On the trial top the flat skew is 0.456 ns derated. On the trial partition
+the diodes at the SRAM address pins leave one marker pair at 205.8, beside a
+data pin, and the skew inside the partition stays at 0.380 ns, because the
+buffers on early leaves overshoot once routed. Both are listed in
+`signoff/pending` with their figures, beside the antenna item whose reason
+starts with 'tool:'. Run r12 builds commit 0b27f40 from a clean checkout
+with the release bars, and was still running when this was written, so the
+figures below are r10's unless a row names another run.
 
 The cases of the plan's second review (R1 to R4 of the review record) each
 have a directed check that passes on the design and fails on RTL with the
@@ -99,9 +103,11 @@ Other targets: `make carrier-place`, `carrier-cts`, `carrier-route`,
 checkout to GDS, the top's ECO stage, the full sign-off of each and the own
 checks, 152 minutes with `-j2` in run r09; `SIGNOFF_FLAGS=--record` records
 the figures), `make own` (the
-project's own checks, `signoff/own/README.rst`), `make handoff` (GDS, LEF,
-Liberty at three corners, netlist, SPEF and the SDC of both modes for each
-level, in `build/handoff`), and `make model`, `make cases`, `make bench`,
+project's own checks, `signoff/own/README.rst`), `make handoff` (for each
+level in `build/handoff`: GDS, abstract LEF, Liberty at three corners, the
+sign-off netlist, sign-off SPEF at slow and fast, the constraints of both
+modes written out at each corner, and the top's lane and clock reports, with
+a checksum manifest; `doc/integration.rst` lists every file), and `make model`, `make cases`, `make bench`,
 `make mutants`. ORFS runs with four threads a level (`NUM_CORES`), so runs
 repeat exactly. Flow stages are redone only when the content of
 their inputs changes (`flow/stage.sh`). Make `build/` a link to a folder
@@ -150,11 +156,21 @@ Nothing fails at either level. What the runs leave unjudged or unproved:
   RTL simulation clears them together; the own check `reset_reach` covers
   them on the netlist. The setup and hold window at a payload macro pin is
   not simulated; `reset_reach` shows that no asynchronous reset reaches it.
-- The own lane skew check takes no derates on either side; skew is latest
-  minus earliest late arrival with the 5% derate. It read -0.336 ns on r07,
-  whose slow-corner parasitics came from OpenRCX, and -0.344 ns on r09,
-  whose came from sign-off's SPEF of the same layout (each report names its
-  source).
+- The own lane skew check takes the constraints' 5% derates: for each lane
+  and edge it reports the late data delay less the early clock delay and the
+  early data delay less the late clock delay, judges both against ±0.6 ns,
+  and prints the nominal figures beside them. The clock checks bound skew
+  and spread the same way, with the shared clock path credited (CRPR) at the
+  smaller of its rise and fall differences, which credits slightly less than
+  the timer would.
+- The strict antenna deck is the project's stand-in, not a sign-off check
+  (`signoff/pending`, row `top_partition_antennas`). It names the gate and
+  the nearest pins by distance, not the net, and counts a marker inside the
+  partition once for its four instances. The kit's own deck passes the same
+  layouts.
+- `signoff run --release` does not take `--record`, so the release run
+  compares its figures with `runs/signoff.csv` as committed (r10's), within
+  2%.
 - The partition's clock tree uses about 1,080 sg13g2_buf_16 cells (about 14.6
   of its 33 mW), and its west logic packs at mid-height.
 - `flow/stage.sh` hashes every script in `flow/scripts` for a level's
