@@ -68,7 +68,18 @@ foreach net $touched {
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-check_antennas
+
+# The rerouted strobe nets can take long Metal2 runs that break the antenna
+# rule (two at ratios of 222 and 227 in run r12), so diodes are added and the
+# design routed again, as the flow's own routing stage does, and the stage
+# stops if any violation is left.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {
+    utl::error FLW 932 "antenna violations remain after the ECO"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
