@@ -12,9 +12,12 @@ partition ``dlfa_carrier`` (``u_carrier0`` to ``u_carrier3``) and four
 RM_IHPSG13_2P_512x32_c2_bm_bist payload buffers, and each partition holds four
 RM_IHPSG13_1P_1024x32_c2_bm_bist symbol banks, 20 SRAM macros in all. Its
 function is defined in *Ebetsu-DLFA downlink frame assembler* and its ports
-and registers in *Ebetsu-DLFA interface*. Both levels passed sign-off in run
-r09, the partition with 29 checks and the top with 30, and the project's own
-checks passed on the same databases.
+and registers in *Ebetsu-DLFA interface*. Release 1.0 is the layout of run
+r12, which is not signed off: the partition fails the clock slew limit at
+four pins, and the top fails the antenna rule on two nets and the slew limit
+at four pins (section 8). Run r10, the layout before the clock and antenna
+fixes, passed sign-off at both levels but missed the ``core_clk`` skew limit
+under OCV.
 
 The chip places and routes ``dlfa_top`` alone. The partition's views are
 delivered so that the block can be timed flat through the hierarchy.
@@ -113,8 +116,8 @@ the SPEF names.
 ----------
 
 The checks of each view are given in the following table. The ``signoff``
-command ran its checks at each level in run r09, and the own checks ran on the
-same databases. The top's sign-off times each partition by its Liberty, so
+command ran its checks at each level in runs r10 and r12, and the own checks
+ran on the same databases. The top's sign-off times each partition by its Liberty, so
 flat timing through the hierarchy is left to the own checks.
 
 .. list-table::
@@ -422,28 +425,38 @@ lanes' ten capture flops. The figures in ns are given in the following table.
 =============================================  ===============  ===============  ===============  ===============
 Clock and sinks                                Slow, derated    Slow, nominal    Fast, derated    Fast, nominal
 =============================================  ===============  ===============  ===============  ===============
-``core_clk``, IFFT and strobe port registers,  (release run)    (release run)    (release run)    (release run)
-mean
-``core_clk``, partition clock pins, latest     (release run)    (release run)    (release run)    (release run)
-``core_clk``, every sink, latest               3.036 (r09)      (release run)    (release run)    (release run)
-``rx_clk``, lane capture flops, earliest to    (release run)    (release run)    (release run)    (release run)
-latest
-``rx_clk``, every sink, latest                 2.970 (r09)      (release run)    (release run)    (release run)
+``core_clk``, every register, mean midway      --               2.758            --               1.238
+between early and late
+``core_clk``, partition clock pins, latest     1.429            1.361            0.660            0.628
+``core_clk``, every flop and SRAM, latest      3.036            2.892            1.373            1.308
+``rx_clk``, lane capture flops, earliest       0.495 to 0.645   --               0.193 to 0.250   --
+early to latest late
+``rx_clk``, every sink, latest                 2.970            2.829            1.379            1.313
 =============================================  ===============  ===============  ===============  ===============
 
-The specification limits insertion at the slow corner to 5.1 ns for
-``core_clk`` and to 3.5 ns for ``rx_clk``. In run r09, skew and spread were
-the latest less the earliest late arrival over the sinks named, at the slow
-corner with derates. They are given against their limits in the following
-table.
+The figures are those of run r10, flat through the hierarchy with sign-off's
+SPEF of each level. The release run r12 moved the top's core registers and
+payload read clocks later, onto the partitions' range, and its figures are in
+its reports (section 1.1). The specification limits insertion at the slow
+corner to 5.1 ns for ``core_clk`` and to 3.5 ns for ``rx_clk``. Skew and
+spread are the latest late arrival at one sink less the earliest early
+arrival at another, less the difference of late and early arrival on the
+clock path that the two share. They are given against their limits in the
+following table.
 
-=========================================  ========  ========
-Figure                                     r09       Limit
-=========================================  ========  ========
-``core_clk`` skew over every sink, flat    0.734 ns  0.8 ns
-``core_clk`` skew inside a partition       0.243 ns  0.35 ns
-``rx_clk`` spread over the capture flops   0.098 ns  0.5 ns
-=========================================  ========  ========
+=========================================  ===============  ===============  ========
+Figure                                     Slow, r10        Fast, r10        Limit
+=========================================  ===============  ===============  ========
+``core_clk`` skew over every flop and      0.892 (0.699)    0.465 (0.379)    0.8 ns
+SRAM, flat
+``core_clk`` skew inside a partition       0.378 (0.231)    0.159 (0.092)    0.35 ns
+``rx_clk`` spread over the capture flops   0.121 (0.094)    0.045 (0.035)    0.5 ns
+=========================================  ===============  ===============  ========
+
+Nominal figures are in brackets. The ``core_clk`` skew of r10 misses its
+limit at the slow corner. Its worst pair is a payload macro's read clock
+against a partition register, which r12's flow moves onto the partitions'
+range (0.456 ns on the trial top of run r11).
 
 4.3 Lane skew
 -------------
@@ -456,19 +469,20 @@ the rising and falling capture flops of each lane is given in the following
 table, and the reports give each lane and edge with and without derates.
 
 ==============  ===============  ===============
-Lane            Slow, derated    Fast, derated
+Lane            Slow             Fast
 ==============  ===============  ===============
-``rx_data[0]``  (release run)    (release run)
-``rx_data[1]``  (release run)    (release run)
-``rx_data[2]``  (release run)    (release run)
-``rx_data[3]``  (release run)    (release run)
-``rx_frame``    (release run)    (release run)
+``rx_data[0]``  -0.388 (-0.344)  -0.148 (-0.131)
+``rx_data[1]``  -0.279 (-0.229)  -0.116 (-0.098)
+``rx_data[2]``  -0.365 (-0.319)  -0.142 (-0.124)
+``rx_data[3]``  -0.379 (-0.335)  -0.146 (-0.129)
+``rx_frame``    -0.322 (-0.275)  -0.129 (-0.111)
 ==============  ===============  ===============
 
-Run r09 took the figure without derates, and its worst lane read -0.344 ns
-(``rx_data[0]``, falling edge) at slow and -0.131 ns at fast. The valid
-window of section 5.1 holds at the block's ports, so the chip's pads and
-wires must keep the five lanes matched to ``rx_clk`` up to those ports.
+The figures are those of run r10, derated with the nominal figure in
+brackets, and the worst of each lane is on its falling-edge flop, where the
+inverter lengthens the clock path. The valid window of section 5.1 holds at
+the block's ports, so the chip's pads and wires must keep the five lanes
+matched to ``rx_clk`` up to those ports.
 
 
 5. Port timing
@@ -696,8 +710,8 @@ test patterns.
 8. Open items
 =============
 
-Nothing fails at either level. What the runs leave unjudged or unproved at
-hand-off is given in the following table.
+The release is not signed off. The items that fail in run r12, and what the
+runs leave unjudged or unproved, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +719,26 @@ hand-off is given in the following table.
 
    * - Item
      - Reason
+   * - The partition's clock slew is 163.7 ps at the typical corner, against
+       150 ps, at the four sinks of one leaf buffer.
+     - The skew fix buffers whole early leaves with sg13g2_buf_2. As
+       sg13g2_buf_4, in sta on the routed partition, they give 93.7 ps and
+       0.336 ns of skew inside the partition. That is not yet an ECO.
+   * - The top fails the antenna rule on two strobe nets (ratios 222.3 and
+       226.8).
+     - The ECO stage rerouted them without an antenna repair. The stage now
+       repairs, and on a copy of this top left no violation (run r13).
+   * - The top's slew is over its limit at four pins, the worst a payload
+       macro address pin at 0.654 ns against 0.595 ns.
+     - The diodes at the payload macro pins are placed after the top's
+       repair of slew and load.
+   * - The skew inside a partition, the plan's 0.35 ns budget of the 0.8 ns
+       ``core_clk`` skew, reads 0.380 ns on the routed partition.
+     - The leaf buffers above overshoot once routed.
+   * - The strict antenna deck finds a column register inside bank 1 of each
+       partition at 205.8 against 200.
+     - Its data pin has no diode. A diode on each of the 128 data pins would
+       take the partition over 53% of its core.
    * - The top's DRC ran without the kit's density rules.
      - The rules run only when the sign-off configuration asks for them, and
        neither level's does.

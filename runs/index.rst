@@ -204,3 +204,33 @@ that the run did not reach the stage that gives the figure.
      - --
      - 513,049
      - :doc:`r11_clock_trials`
+   * - r12
+     - dlfa_carrier
+     - GDS, full sign-off with release bars, SIGNOFF FAIL (clocks)
+     - +0.615
+     - 0.00
+     - +0.073
+     - 0
+     - 0
+     - 513,049
+     - :doc:`r12_release`
+   * - r12
+     - dlfa_top
+     - GDS, ECO, full sign-off with release bars, SIGNOFF FAIL (antenna, electrical, levels, record)
+     - +0.418
+     - 0.00
+     - +0.105
+     - 0
+     - 0
+     - 175,658
+     - :doc:`r12_release`
+   * - r13
+     - dlfa_top
+     - ECO stage on a copy of r12's top, antenna, routing and electrical checks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`r12_release`

@@ -10,27 +10,30 @@ four hardened partitions, `dlfa_carrier`, and 20 SRAM macros.
 
 ![Top level dlfa_top after routing and its ECO stage, run r09](runs/pictures/r09_top_routed.png)
 
-**Status: not signed off at every target; release run r12 in progress.**
-Run r10 (commit c620ae1 with the own checks of be8bd72, a fresh build
-folder) gives SIGNOFF PASS at both levels, the partition with 30 checks and
-the top with 31, the locked outline goals included. Measured as the timer
-bounds it, with the 5% derates and the shared clock path credited, the
-`core_clk` skew through the hierarchy then misses: 0.892 ns against 0.8 ns at
-the slow corner, and 0.378 ns inside a partition against the plan's 0.35 ns.
-The strict antenna deck on the top's merged GDS (the stand-in for what the
-top's antenna check cannot see) finds 34 markers, worst ratio 250.7 against
-200, all on address registers inside the SRAM macros and none behind a
-partition's input. Every other own check passes on r10.
+**Status: release 1.0 is run r12, and it is not signed off.** Run r12 built
+commit 0b27f40 from a clean checkout with an empty build folder, and ran the
+sign-off of each level with the release bars (`signoff run --release`). Both
+levels end in SIGNOFF FAIL. The partition fails `clocks` (29 passed):
+163.7 ps of clock slew at the typical corner against 150 ps at the four sinks
+of one buffer that the skew fix put on an early leaf. The top (27 passed)
+fails `antenna` on two strobe nets that the ECO stage rerouted, `electrical`
+on the slew at four pins, the worst a payload macro address pin whose new
+antenna diode was placed after the slew repair, `levels` because the
+partition fails, and `record`, since a release run cannot record and r12's
+top cell area is 2.1% over r10's record. Timing, DRC, LVS, IR drop, power,
+the bench, coverage, mutants and equivalence pass at both levels. Each
+failure is listed in `signoff/pending` with its figure and cause. The ECO
+stage's antenna repair is committed (3d84113) and passed the antenna check on
+a copy of r12's top (run r13); the other two fixes have not been run.
 
-The fixes were tried in run r11 and are in the flow as of commit 0b27f40.
-On the trial top the flat skew is 0.456 ns derated. On the trial partition
-the diodes at the SRAM address pins leave one marker pair at 205.8, beside a
-data pin, and the skew inside the partition stays at 0.380 ns, because the
-buffers on early leaves overshoot once routed. Both are listed in
-`signoff/pending` with their figures, beside the antenna item whose reason
-starts with 'tool:'. Run r12 builds commit 0b27f40 from a clean checkout
-with the release bars, and was still running when this was written, so the
-figures below are r10's unless a row names another run.
+Run r10, the last layout before the clock and antenna fixes, is the last one
+with SIGNOFF PASS at both levels (30 and 31 checks, commit c620ae1). Measured
+as the timer bounds it, with the 5% derates and the shared clock path
+credited, its `core_clk` skew through the hierarchy misses the
+specification's 0.8 ns at the slow corner (0.892 ns), and the strict antenna
+deck on its merged GDS finds registers inside the SRAM macros at ratios up to
+250.7 against 200, none behind a partition input. The hand-off views of
+r12 are written by `make handoff` (`doc/integration.rst`).
 
 The cases of the plan's second review (R1 to R4 of the review record) each
 have a directed check that passes on the design and fails on RTL with the
@@ -42,32 +45,58 @@ specification (partition die 1,761.48 x 1,174.32 um, 1.5:1; top die
 2,571.84 x 5,143.68 um, 2:1). A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
+## Release notes
+
+Release 1.0 (run r12, commit 0b27f40; not signed off) differs from the first
+full pass of both levels (partition r02, top r04) as follows.
+
+- Outlines fixed at RTL freeze: partition die 1,761.48 x 1,174.32 um (1.5:1)
+  and top 2,571.84 x 5,143.68 um (2:1), with 29.82 um channels (r05, r06).
+  The locked limits hold them by the goal `die_area_um2`.
+- A scripted ECO stage on the routed top puts hold delay cells on the strobe
+  outputs (r07), and now repairs the antennas of the nets it reroutes.
+- Directed checks of the review cases R1 to R4 and the own check
+  `reset_reach` on the top's netlist (r08).
+- The own clock and lane checks bound every figure with the 5% derates and
+  credit the shared clock path, at slow and fast, with the nominal figure
+  beside (r10). The strict antenna deck on the top's merged GDS stands in for
+  what the top's antenna check cannot see (r10).
+- Core clock balance: the payload read clock legs are delayed ahead of their
+  wire buffer, the top's register taps aim 0.10 ns later with a finer step,
+  and early leaves inside the partition get a buffer (r11, r12).
+- Antenna diodes at the address and control pins of every SRAM macro (r12).
+- The hand-off set holds the sign-off netlist and SPEF at slow and fast, the
+  constraints of both modes written out at each corner and read back in
+  plain sta, and the lane and clock reports, with integration notes in
+  `doc/integration.rst`.
+
 ## Targets and results
 
-The figures are from run r10 unless the row names another. Clock and lane
-figures are given with the constraints' 5% derates as the timer bounds them,
+The figures are from run r12 (release 1.0) where the row names it, and from
+r10 otherwise; r12's own clock and lane checks were still running when this
+was written. Clock and lane figures are given with the constraints' 5% derates as the timer bounds them,
 and judged so, with the nominal figure in brackets. Runs r02 to r09 are kept
 in `runs/` as the steps that led here.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Symbol assembly, strobe to ready | at most 1,400 cycles | 1,261 cycles | r10 sign-off `bench` and `goals` |
-| Bench runs | all pass | 15 of 15 (partition), 18 of 18 (top) | r10 sign-off `bench` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r10 sign-off `mutants` |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r10 sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.9%, 99.5% (top); 99.9%, 99.7% (partition) | r10 sign-off `coverage` |
+| Symbol assembly, strobe to ready | at most 1,400 cycles | 1,261 cycles | r12 sign-off `bench` and `goals` |
+| Bench runs | all pass | 15 of 15 (partition), 18 of 18 (top) | r12 sign-off `bench` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r12 sign-off `mutants` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r12 sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.9%, 99.5% (top); 99.9%, 99.7% (partition) | r12 sign-off `coverage` |
 | No output unknown after reset | none | none | `make xcheck` (CI) |
 | Outlines fixed at RTL freeze (locked goal `die_area_um2`) | partition 2,068,000 to 2,069,100 um2, top 13,228,000 to 13,229,500 um2 | 2,068,541 um2 (1,761.48 x 1,174.32 um), 13,228,722 um2 (2,571.84 x 5,143.68 um) | r10 sign-off `goals` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r10 |
-| Partition setup, hold slack | 0, 0 | +0.605 ns (slow), +0.062 ns (fast) | r10 |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 29 passed, `clocks` failed (slew 163.7 ps at typ, 150 allowed, 4 pins); SIGNOFF PASS in r10 | r12 |
+| Partition setup, hold slack | 0, 0 | +0.615 ns (slow), +0.073 ns (fast) | r12 |
 | Partition utilization, routed | 53% | 52.95% | r10, own check |
-| Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, 0.098% | r10 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r10 |
-| Top setup slack, slow | 0 | +0.547 ns (shift) | r10 |
-| Top hold slack, fast | 0 | +0.045 ns | r10 |
-| Top DRC, LVS | clean | clean (partition and payload macro as black boxes) | r10 |
-| Top static IR drop | 1.5% | 0.237% | r10 |
-| Antennas behind the partition edge and macro pins, strict deck on the merged top GDS (stand-in, `signoff/pending`) | ratio 200 | **34 markers, worst 250.7**, all inside SRAM macros on address inputs, none behind a partition input | r10, own check `antenna` |
+| Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, 0.098% | r12 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed, `antenna`, `electrical`, `levels` and `record` failed; SIGNOFF PASS in r10 | r12 |
+| Top setup slack, slow | 0 | +0.418 ns | r12 |
+| Top hold slack, fast | 0 | +0.105 ns | r12 |
+| Top DRC, LVS | clean | clean (partition and payload macro as black boxes; release runs leave out the kit's extra DRC rules) | r12 |
+| Top static IR drop | 1.5% | 0.160% | r12 |
+| Antennas behind the partition edge and macro pins, strict deck on the merged top GDS (stand-in, `signoff/pending`) | ratio 200 | **32 markers, worst 229.7** on the two ECO strobe nets that sign-off also fails; 205.8 at a data-pin register inside bank 1 of each partition; none behind a partition input; payload macro markers gone (r10: 34 markers, worst 250.7) | r12, own check `antenna` |
 | Per-lane skew, slow and fast | ±0.6 ns | -0.388 ns (-0.344) worst at slow, -0.148 ns (-0.131) at fast, rx_data[0] fall | r10, own check |
 | rx_clk insertion, capture spread (CRPR) | 3.5 ns, 0.5 ns | 2.970 ns (2.829), 0.121 ns (0.094) at slow; 1.379 ns, 0.045 ns at fast | r10, own check |
 | core_clk insertion, flat | 5.1 ns | 3.036 ns (2.892) at slow, 1.373 ns at fast | r10, own check |
@@ -128,7 +157,25 @@ outside the checkout before building.
 
 ## Open items
 
-Nothing fails at either level. What the runs leave unjudged or unproved:
+What fails in the release run r12, each listed in `signoff/pending` with
+its figure:
+
+- Partition `clocks`: slew 163.7 ps at typ at the four sinks of one early
+  leaf buffer (sg13g2_buf_2). As sg13g2_buf_4, in sta on r12's routed
+  partition, the 29 leaf buffers give 93.7 ps and 0.336 ns of skew inside
+  the partition; not yet an ECO. The skew inside the partition (plan budget
+  0.35 ns) reads 0.380 ns on the same partition (trial r11c).
+- Top `antenna`: two strobe nets rerouted by the ECO stage. The stage now
+  repairs antennas (commit 3d84113, trial r13 clean), but r12 was built
+  before that.
+- Top `electrical`: slew at four pins, the worst a payload macro address pin,
+  because the top places its payload pin diodes after `repair_design`.
+- Top `levels` (the partition fails) and `record` (r12 compares with r10's
+  record: top cell area +2.1%).
+- Own check `antenna`: besides the two strobe nets, a data-pin register
+  inside bank 1 of each partition at 205.8 against 200.
+
+What the runs leave unjudged or unproved:
 
 - From the sign-off runs' own notes: DRC did not check density at the top;
   DRC and LVS treat the partition and the payload macro as black boxes at
