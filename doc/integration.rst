@@ -367,10 +367,10 @@ in the following table.
 =========================================  ============  ======  =====
 Figure                                     Result        Limit   Run
 =========================================  ============  ======  =====
-Static IR drop, ``dlfa_carrier``           pass          1.5%    r09
-Static IR drop, ``dlfa_top`` (estimate)    0.237%        1.5%    r09
-Power, ``dlfa_carrier``                    33.17 mW      --      r09
-Power, ``dlfa_top`` with four partitions   142.56 mW     --      r09
+Static IR drop, ``dlfa_carrier``           0.098%        1.5%    r12
+Static IR drop, ``dlfa_top`` (estimate)    0.160%        1.5%    r12
+Power, ``dlfa_carrier``                    33.17 mW      --      r12
+Power, ``dlfa_top`` with four partitions   142.87 mW     --      r12
 (estimate)
 =========================================  ============  ======  =====
 
@@ -425,19 +425,18 @@ lanes' ten capture flops. The figures in ns are given in the following table.
 =============================================  ===============  ===============  ===============  ===============
 Clock and sinks                                Slow, derated    Slow, nominal    Fast, derated    Fast, nominal
 =============================================  ===============  ===============  ===============  ===============
-``core_clk``, every register, mean midway      --               2.758            --               1.238
+``core_clk``, every register, mean midway      --               2.793            --               1.259
 between early and late
-``core_clk``, partition clock pins, latest     1.429            1.361            0.660            0.628
-``core_clk``, every flop and SRAM, latest      3.036            2.892            1.373            1.308
-``rx_clk``, lane capture flops, earliest       0.495 to 0.645   --               0.193 to 0.250   --
+``core_clk``, partition clock pins, latest     1.476            1.406            0.686            0.653
+``core_clk``, every flop and SRAM, latest      3.161            3.011            1.415            1.348
+``rx_clk``, lane capture flops, earliest       0.503 to 0.656   --               0.197 to 0.254   --
 early to latest late
-``rx_clk``, every sink, latest                 2.970            2.829            1.379            1.313
+``rx_clk``, every sink, latest                 3.197            3.045            1.528            1.456
 =============================================  ===============  ===============  ===============  ===============
 
-The figures are those of run r10, flat through the hierarchy with sign-off's
-SPEF of each level. The release run r12 moved the top's core registers and
-payload read clocks later, onto the partitions' range, and its figures are in
-its reports (section 1.1). The specification limits insertion at the slow
+The figures are those of the release run r12, flat through the hierarchy
+with sign-off's SPEF of each level, and the reports of section 1.1 give them
+sink by sink. The specification limits insertion at the slow
 corner to 5.1 ns for ``core_clk`` and to 3.5 ns for ``rx_clk``. Skew and
 spread are the latest late arrival at one sink less the earliest early
 arrival at another, less the difference of late and early arrival on the
@@ -445,18 +444,22 @@ clock path that the two share. They are given against their limits in the
 following table.
 
 =========================================  ===============  ===============  ========
-Figure                                     Slow, r10        Fast, r10        Limit
+Figure                                     Slow             Fast             Limit
 =========================================  ===============  ===============  ========
-``core_clk`` skew over every flop and      0.892 (0.699)    0.465 (0.379)    0.8 ns
+``core_clk`` skew over every flop and      0.570 (0.348)    0.271 (0.193)    0.8 ns
 SRAM, flat
-``core_clk`` skew inside a partition       0.378 (0.231)    0.159 (0.092)    0.35 ns
-``rx_clk`` spread over the capture flops   0.121 (0.094)    0.045 (0.035)    0.5 ns
+``core_clk`` skew inside a partition       0.393 (0.261)    0.151 (0.093)    0.35 ns
+(plan budget)
+``core_clk`` spread over the partition     0.166 (0.091)    0.104 (0.068)    0.15 ns
+pins (plan budget)
+``rx_clk`` spread over the capture flops   0.123 (0.094)    0.046 (0.035)    0.5 ns
 =========================================  ===============  ===============  ========
 
-Nominal figures are in brackets. The ``core_clk`` skew of r10 misses its
-limit at the slow corner. Its worst pair is a payload macro's read clock
-against a partition register, which r12's flow moves onto the partitions'
-range (0.456 ns on the trial top of run r11).
+Nominal figures are in brackets. The ``core_clk`` skew meets the
+specification's limit, while the two budgets of the plan inside it miss at
+the slow corner (section 8). In run r10, before the clock fixes, the skew was
+0.892 ns at slow, with the payload macros' read clocks 0.55 ns ahead of the
+partitions' registers.
 
 4.3 Lane skew
 -------------
@@ -471,14 +474,14 @@ table, and the reports give each lane and edge with and without derates.
 ==============  ===============  ===============
 Lane            Slow             Fast
 ==============  ===============  ===============
-``rx_data[0]``  -0.388 (-0.344)  -0.148 (-0.131)
-``rx_data[1]``  -0.279 (-0.229)  -0.116 (-0.098)
-``rx_data[2]``  -0.365 (-0.319)  -0.142 (-0.124)
-``rx_data[3]``  -0.379 (-0.335)  -0.146 (-0.129)
-``rx_frame``    -0.322 (-0.275)  -0.129 (-0.111)
+``rx_data[0]``  -0.368 (-0.322)  -0.144 (-0.126)
+``rx_data[1]``  -0.404 (-0.360)  -0.153 (-0.136)
+``rx_data[2]``  -0.358 (-0.311)  -0.141 (-0.123)
+``rx_data[3]``  -0.352 (-0.305)  -0.139 (-0.121)
+``rx_frame``    -0.318 (-0.269)  -0.128 (-0.110)
 ==============  ===============  ===============
 
-The figures are those of run r10, derated with the nominal figure in
+The figures are those of run r12, derated with the nominal figure in
 brackets, and the worst of each lane is on its falling-edge flop, where the
 inverter lengthens the clock path. The valid window of section 5.1 holds at
 the block's ports, so the chip's pads and wires must keep the five lanes
@@ -659,7 +662,7 @@ strobe of symbol s, or the symbol is sent with its data subcarriers empty
 (section 3.6 of the specification). The IFFT neighbor reads the slot named on
 ``sym_slot`` after the ``sym_ready`` pulse. The strobe comes once in each
 symbol period of 10,903 core cycles, and an assembly took at most 1,261 cycles
-from strobe to ready in run r09, against the limit of 1,400.
+from strobe to ready in run r12, against the limit of 1,400.
 
 
 7. Test
@@ -692,13 +695,13 @@ of ``rx_clk``. The chain figures are given in the following table.
 Figure                                 Result                                  Run
 =====================================  ======================================  =====
 Chains                                 8
-Flops per chain                        2,456 to 2,506                          r09
-Scan flops in all                      19,868                                  r09
+Flops per chain                        2,456 to 2,506                          r12
+Scan flops in all                      19,868                                  r12
 Lockup latches                         10                                      r04
-Shift simulation of each chain         the pattern appears after the traced    r09
+Shift simulation of each chain         the pattern appears after the traced    r12
                                        number of flops
-Setup slack in shift mode, slow        +0.547 ns (top), +0.470 ns (flat)       r09
-Hold slack in shift mode, fast         +0.043 ns (flat)                        r09
+Setup slack in shift mode, slow        +0.201 ns (flat)                        r12
+Hold slack in shift mode, fast         +0.016 ns (flat)                        r12
 =====================================  ======================================  =====
 
 Only scan shift is constrained. A capture cycle, with ``test_mode`` at 1 and
@@ -767,7 +770,7 @@ runs leave unjudged or unproved, are given in the following table.
        them.
      - The standard's text was not available. The boost codes now match a
        public DL-MAP decoder.
-   * - Eight mutants survive (the same in r06, r07 and r09).
+   * - Eight mutants survive (the same in r06, r07, r09, r10 and r12).
      - They are argued equivalent by reasoning, one of them by enumeration of
        the payload quiet counter. The rest are a value used only when equal,
        SRAM pins while idle, and lost resets of flops idle at their reset

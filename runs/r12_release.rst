@@ -97,7 +97,61 @@ are gone::
 
     OWN FAIL antenna: 32 markers break the deck's limit, worst ratio 229.7 (Ant.b_Metal2, limit 200)
 
-The other own checks of r12 were still running when this record was written.
+The clock and lane checks, flat through the hierarchy with sign-off's SPEF,
+give the figures in the following table, derated with the nominal figure in
+brackets.
+
+======================================  =================  =================  ========
+Figure                                  Slow               Fast               Limit
+======================================  =================  =================  ========
+``core_clk`` skew, every flop and SRAM  0.570 (0.348)      0.271 (0.193)      0.8 ns
+``core_clk`` insertion                  3.161 (3.011)      1.415 (1.348)      5.1 ns
+Skew inside a partition (plan)          0.393 (0.261)      0.151 (0.093)      0.35 ns
+Spread over the partition pins (plan)   0.166 (0.091)      0.104 (0.068)      0.15 ns
+``rx_clk`` insertion                    3.197 (3.045)      1.528 (1.456)      3.5 ns
+``rx_clk`` capture spread               0.123 (0.094)      0.046 (0.035)      0.5 ns
+Lane skew, worst                        -0.404 (-0.360)    -0.153 (-0.136)    ±0.6 ns
+======================================  =================  =================  ========
+
+The ``core_clk`` skew meets its limit, against 0.892 ns in r10. The top's
+sinks now arrive from 2.533 ns early to 3.088 ns late, inside the partitions'
+2.529 to 3.070 ns, and the worst pair lies between two partitions' registers.
+The plan's two budgets inside that skew miss: the leaf buffers overshoot
+(``u_desc_table/g_entry[7].g_built.shadow`` is the latest sink), and the
+earliest cell behind each partition pin moved::
+
+    OWN FAIL core_clock/slow: spread over the partitions 0.166 ns over 0.150;
+      skew inside a partition 0.393 ns over 0.350
+
+The ``rx_clk`` insertion rose from 2.970 to 3.197 ns at the latest link
+sink, within 3.5 ns. Flat timing passes in both modes at both corners, the
+thinnest figures being setup +0.201 ns (shift, slow, ``scan_out[7]``) and hold
++0.016 ns (shift, fast, an IFFT address flop of ``u_carrier2``). The
+partition's utilization is 52.99%, and the channels 29.82 um.
+
+Scan shift moves its pattern through all eight chains (2,456 to 2,506
+flops, 19,868 in all) and ``reset_reach`` passes::
+
+    OWN PASS scan_shift
+    OWN PASS reset_reach
+    OWN FAIL antenna: 32 markers break the deck's limit, worst ratio 229.7 (Ant.b_Metal2, limit 200)
+
+On this build each clock and lane check was also run once with a limit
+halfway between its nominal and derated figure at slow, which only the
+derated figure breaks, and each failed as it must::
+
+    OWN FAIL lane_skew/slow: 1 lane edge figures over 0.382 ns, worst -0.404 ns at rx_data[1] fall
+    OWN FAIL rx_clock/slow: capture spread 0.123 ns over 0.108
+    OWN FAIL core_clock/slow: skew, every sink 0.570 ns over 0.459; ...
+
+Hand-off
+========
+
+``make handoff`` then wrote both sets from this build in 186 s, with the
+hand-off scripts of commit 8e8eb62 in place of the checkout's, since the
+release commit predates them and they change no flow stage: 17 files for the
+partition and 23 for the top, every written constraints file read back in
+plain sta without a warning, and each ``SHA256SUMS`` verified afterwards.
 
 .. image:: pictures/r12_carrier_routed.png
    :width: 60%

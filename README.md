@@ -22,7 +22,13 @@ antenna diode was placed after the slew repair, `levels` because the
 partition fails, and `record`, since a release run cannot record and r12's
 top cell area is 2.1% over r10's record. Timing, DRC, LVS, IR drop, power,
 the bench, coverage, mutants and equivalence pass at both levels. Each
-failure is listed in `signoff/pending` with its figure and cause. The ECO
+failure is listed in `signoff/pending` with its figure and cause. Of the own
+checks, the `core_clk` skew through the hierarchy now meets its limit (0.570
+ns derated at slow, 0.892 ns in r10), and lane skew, `rx_clk`, flat timing,
+utilization (52.99%), channels, scan shift and reset reach pass. The plan's
+budgets inside that skew miss (0.393 ns inside a partition against 0.35,
+0.166 ns over the partition pins against 0.15), and the strict antenna deck
+fails (229.7 on the two strobe nets, 205.8 inside the partition's SRAMs). The ECO
 stage's antenna repair is committed (3d84113) and passed the antenna check on
 a copy of r12's top (run r13); the other two fixes have not been run.
 
@@ -32,8 +38,10 @@ as the timer bounds it, with the 5% derates and the shared clock path
 credited, its `core_clk` skew through the hierarchy misses the
 specification's 0.8 ns at the slow corner (0.892 ns), and the strict antenna
 deck on its merged GDS finds registers inside the SRAM macros at ratios up to
-250.7 against 200, none behind a partition input. The hand-off views of
-r12 are written by `make handoff` (`doc/integration.rst`).
+250.7 against 200, none behind a partition input. `make handoff` wrote
+the hand-off sets of r12's build (17 files for the partition, 23 for the
+top, each with its checksum manifest), which `doc/integration.rst` lists and
+describes.
 
 The cases of the plan's second review (R1 to R4 of the review record) each
 have a directed check that passes on the design and fails on RTL with the
@@ -73,8 +81,7 @@ full pass of both levels (partition r02, top r04) as follows.
 ## Targets and results
 
 The figures are from run r12 (release 1.0) where the row names it, and from
-r10 otherwise; r12's own clock and lane checks were still running when this
-was written. Clock and lane figures are given with the constraints' 5% derates as the timer bounds them,
+r10 otherwise. Clock and lane figures are given with the constraints' 5% derates as the timer bounds them,
 and judged so, with the nominal figure in brackets. Runs r02 to r09 are kept
 in `runs/` as the steps that led here.
 
@@ -89,7 +96,7 @@ in `runs/` as the steps that led here.
 | Outlines fixed at RTL freeze (locked goal `die_area_um2`) | partition 2,068,000 to 2,069,100 um2, top 13,228,000 to 13,229,500 um2 | 2,068,541 um2 (1,761.48 x 1,174.32 um), 13,228,722 um2 (2,571.84 x 5,143.68 um) | r10 sign-off `goals` |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 29 passed, `clocks` failed (slew 163.7 ps at typ, 150 allowed, 4 pins); SIGNOFF PASS in r10 | r12 |
 | Partition setup, hold slack | 0, 0 | +0.615 ns (slow), +0.073 ns (fast) | r12 |
-| Partition utilization, routed | 53% | 52.95% | r10, own check |
+| Partition utilization, routed | 53% | 52.99% | r12, own check |
 | Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, 0.098% | r12 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed, `antenna`, `electrical`, `levels` and `record` failed; SIGNOFF PASS in r10 | r12 |
 | Top setup slack, slow | 0 | +0.418 ns | r12 |
@@ -97,13 +104,13 @@ in `runs/` as the steps that led here.
 | Top DRC, LVS | clean | clean (partition and payload macro as black boxes; release runs leave out the kit's extra DRC rules) | r12 |
 | Top static IR drop | 1.5% | 0.160% | r12 |
 | Antennas behind the partition edge and macro pins, strict deck on the merged top GDS (stand-in, `signoff/pending`) | ratio 200 | **32 markers, worst 229.7** on the two ECO strobe nets that sign-off also fails; 205.8 at a data-pin register inside bank 1 of each partition; none behind a partition input; payload macro markers gone (r10: 34 markers, worst 250.7) | r12, own check `antenna` |
-| Per-lane skew, slow and fast | ±0.6 ns | -0.388 ns (-0.344) worst at slow, -0.148 ns (-0.131) at fast, rx_data[0] fall | r10, own check |
-| rx_clk insertion, capture spread (CRPR) | 3.5 ns, 0.5 ns | 2.970 ns (2.829), 0.121 ns (0.094) at slow; 1.379 ns, 0.045 ns at fast | r10, own check |
-| core_clk insertion, flat | 5.1 ns | 3.036 ns (2.892) at slow, 1.373 ns at fast | r10, own check |
-| core_clk skew, flat, every flop and SRAM (CRPR) | 0.8 ns | **0.892 ns** (0.699) at slow, 0.465 ns at fast; 0.456 ns on the trial top | r10, own check; r11b |
-| core_clk skew inside a partition (plan budget) | 0.35 ns | **0.378 ns** (0.231) at slow; 0.296 ns on the trial partition | r10, own check; r11a |
-| Flat timing, both modes, slow and fast | 0 | worst setup +0.470 ns (shift, slow), worst hold +0.043 ns (shift, fast) | r10, own check |
-| Channels | at most 30 um | 29.82 um | r10, own check |
+| Per-lane skew, slow and fast | ±0.6 ns | -0.404 ns (-0.360) worst at slow, -0.153 ns (-0.136) at fast, rx_data[1] fall | r12, own check |
+| rx_clk insertion, capture spread (CRPR) | 3.5 ns, 0.5 ns | 3.197 ns (3.045), 0.123 ns (0.094) at slow; 1.528 ns, 0.046 ns at fast | r12, own check |
+| core_clk insertion, flat | 5.1 ns | 3.161 ns (3.011) at slow, 1.415 ns at fast | r12, own check |
+| core_clk skew, flat, every flop and SRAM (CRPR) | 0.8 ns | 0.570 ns (0.348) at slow, 0.271 ns at fast (r10: **0.892 ns**) | r12, own check |
+| core_clk skew inside a partition; spread over the partition pins (plan budgets) | 0.35 ns; 0.15 ns | **0.393 ns** (0.261); **0.166 ns** (0.091) at slow; 0.151 and 0.104 ns at fast | r12, own check |
+| Flat timing, both modes, slow and fast | 0 | worst setup +0.201 ns (shift, slow), worst hold +0.016 ns (shift, fast) | r12, own check |
+| Channels | at most 30 um | 29.82 um | r12, own check |
 | Scan shift through every chain | all chains | 8 chains of 2,456 to 2,506 flops (19,868), all shift | r10, own check |
 | Link reset reach, ring crossing registers | synchronizer only, no reset | one data pin, 84 registers without reset | r10, own check; CI |
 
