@@ -111,8 +111,8 @@ in `runs/` as the steps that led here.
 | core_clk skew inside a partition; spread over the partition pins (plan budgets) | 0.35 ns; 0.15 ns | **0.393 ns** (0.261); **0.166 ns** (0.091) at slow; 0.151 and 0.104 ns at fast | r12, own check |
 | Flat timing, both modes, slow and fast | 0 | worst setup +0.201 ns (shift, slow), worst hold +0.016 ns (shift, fast) | r12, own check |
 | Channels | at most 30 um | 29.82 um | r12, own check |
-| Scan shift through every chain | all chains | 8 chains of 2,456 to 2,506 flops (19,868), all shift | r10, own check |
-| Link reset reach, ring crossing registers | synchronizer only, no reset | one data pin, 84 registers without reset | r10, own check; CI |
+| Scan shift through every chain | all chains | 8 chains of 2,456 to 2,506 flops (19,868), all shift | r12, own check |
+| Link reset reach, ring crossing registers | synchronizer only, no reset | one data pin, 84 registers without reset | r12, own check; CI |
 
 ## Build and test
 
@@ -122,7 +122,10 @@ SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's
 sign-off. Only a `signoff` verdict of SIGNOFF PASS at every level counts as
 signed off.
 
-The test command, which CI runs through `.ci/run`, is:
+The test command, which CI runs through `.ci/run`, is the following. It
+passed through `.ci/run` in a clean clone with an empty HOME at commit
+0b27f40, in 15.5 minutes; later commits change the hand-off scripts, the ECO
+stage, the fault harness and documents, which CI does not run.
 
     make ci
 
