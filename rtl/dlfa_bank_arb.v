@@ -5,6 +5,7 @@ module dlfa_bank_arb (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_mode,
+    input  wire         scan_en,
     input  wire         symbol_start,
     input  wire [1:0]   symbol_slot,
     input  wire         walker_issue,
@@ -83,13 +84,23 @@ module dlfa_bank_arb (
             wire push = write_valid & (write_bin[1:0] == bank);
             wire pop  = ~read_req & ~queue_empty[bank];
 
+            // An entry is loaded about once in forty cycles, so each entry
+            // has a clock gate of its own.
             for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
-                reg [39:0] value;
+                reg  [39:0] value;
+                wire        entry_clock;
 
-                always @(posedge clk or negedge rst_n) begin
+                dlfa_clock_gate u_entry_gate (
+                    .clk       (clk),
+                    .enable    (push & (tail == entry)),
+                    .scan_en   (scan_en),
+                    .gated_clk (entry_clock)
+                );
+
+                always @(posedge entry_clock or negedge rst_n) begin
                     if (!rst_n)
                         value <= 40'd0;
-                    else if (push & (tail == entry))
+                    else
                         value <= {write_bin[9:2], write_word};
                 end
 

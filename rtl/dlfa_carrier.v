@@ -356,6 +356,7 @@ module dlfa_carrier #(
         .clk               (core_clk),
         .rst_n             (core_rst_n),
         .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .symbol_start      (symbol_start),
         .symbol_slot       (symbol_slot),
         .walker_issue      (walker_issue),
