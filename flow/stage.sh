@@ -26,14 +26,50 @@ stages=(synth floorplan place cts route finish)
 # Inputs of each stage
 # ----------------------------------------------------------------------------
 
-# Each level hashes its own constraints and hook scripts and the shared
-# ones, so that a change of one level's hooks leaves the other's stages be.
-# Scripts read only after the flow (the top's ECO, in flow/eco) are kept
-# out of flow/scripts, so that adding or changing one reruns no stage.
-case $level in
-    dlfa_carrier) other=top_ ;;
-    *) other=carrier_ ;;
-esac
+# A hook script counts toward the stage that first runs it, found from the
+# variable that names it in the level's config.mk, together with the
+# scripts that it sources. A script that neither level names reruns nothing,
+# and one that both name reruns both, which is intended for the shared
+# track and scan scripts.
+hook_stage() {
+    case $1 in
+        POST_GLOBAL_PLACE_SKIP_IO_TCL|POST_GLOBAL_PLACE_TCL) echo place ;;
+        PRE_CTS_TCL|POST_CTS_TCL) echo cts ;;
+        PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL) echo route ;;
+        *) echo floorplan ;;
+    esac
+}
+
+sourced_scripts() {
+    local pending=("$@")
+    local seen=" "
+    while [ ${#pending[@]} -gt 0 ]; do
+        local script=${pending[0]}
+        pending=("${pending[@]:1}")
+        case $seen in *" $script "*) continue ;; esac
+        seen="$seen$script "
+        echo "$root/flow/scripts/$script"
+        for name in $(grep -o '[A-Za-z0-9_]*\.tcl' "$root/flow/scripts/$script" | sort -u); do
+            if [ -f "$root/flow/scripts/$name" ]; then
+                pending+=("$name")
+            fi
+        done
+    done
+}
+
+hook_scripts() {
+    local wanted=$1
+    local names=()
+    while read -r variable script; do
+        if [ "$(hook_stage "$variable")" = "$wanted" ]; then
+            names+=("$script")
+        fi
+    done < <(sed -n 's|^export *\([A-Z_]*\) *= *$(DLFA_ROOT)/flow/scripts/\([A-Za-z0-9_]*\.tcl\).*|\1 \2|p' \
+        "$root/flow/$level/config.mk")
+    if [ ${#names[@]} -gt 0 ]; then
+        sourced_scripts "${names[@]}"
+    fi
+}
 
 stage_inputs() {
     case $1 in
@@ -41,10 +77,13 @@ stage_inputs() {
             ls "$root"/rtl/*.v "$root"/constraints/"$level"_*.sdc "$root"/flow/"$level"/*
             ;;
         floorplan)
-            ls "$root"/flow/scripts/* | grep -v "/flow/scripts/$other"
+            hook_scripts floorplan
             if [ "$level" = dlfa_top ]; then
                 ls "$build"/flow/dlfa_carrier/dlfa_carrier.lef "$build"/flow/dlfa_carrier/dlfa_carrier_*.lib
             fi
+            ;;
+        place|cts|route)
+            hook_scripts "$1"
             ;;
         *)
             ;;
@@ -78,14 +117,13 @@ previous=start
 first_changed=
 declare -A hashes
 
+reused=()
 for stage in "${stages[@]}"; do
     hash=$(stage_hash "$previous" "$stage")
     hashes[$stage]=$hash
     previous=$hash
     if [ -z "$first_changed" ] && [ -f "$results/.stamp_$stage" ] && [ "$(cat "$results/.stamp_$stage")" = "$hash" ]; then
-        number=$(stage_number "$stage")
-        find "$results" -maxdepth 1 -name "${number}_*" -exec touch {} +
-        sleep 1
+        reused+=("$stage")
     elif [ -z "$first_changed" ]; then
         first_changed=$stage
     fi
@@ -94,10 +132,19 @@ for stage in "${stages[@]}"; do
     fi
 done
 
+# Nothing is touched when the target is up to date, so that files written
+# from its results (sign-off's parasitics, the views) stay newer than it.
 if [ -z "$first_changed" ]; then
     echo "stage.sh: $level $target is up to date by content"
     exit 0
 fi
+
+# ORFS goes by dates, so the reused stages' results are touched in order.
+for stage in "${reused[@]}"; do
+    number=$(stage_number "$stage")
+    find "$results" -maxdepth 1 -name "${number}_*" -exec touch {} +
+    sleep 1
+done
 
 echo "stage.sh: $level runs from $first_changed to $target"
 
