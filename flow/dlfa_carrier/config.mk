@@ -7,7 +7,7 @@ export DESIGN_NAME     = dlfa_carrier
 export DESIGN_NICKNAME = dlfa_carrier
 
 export DLFA_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
-export NUM_CORES  = 4
+export NUM_CORES  = 8
 
 SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BANK      = RM_IHPSG13_1P_1024x32_c2_bm_bist
@@ -91,10 +91,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DLFA_ROOT)/flow/scripts/carrier_scan.tc
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the clock buffers too.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+# Liberty's fanout limit of 8 binds the clock buffers too, so leaves hold
+# eight sinks. Left to choose, the tree builder takes sg13g2_buf_16 for
+# every buffer (1,081 of them in release 1.1, 14.7 mW). Leaves are driven by
+# sg13g2_buf_4 and the branches by sg13g2_buf_4 or sg13g2_buf_8, with 200 um
+# legs, which gave the lowest insertion of the trials. CTS_ARGS replaces the
+# separate CTS variables, so every setting is given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 
 # Port budgets follow the built tree, so timing is repaired only after the
 # SDC has been read again in the hook.

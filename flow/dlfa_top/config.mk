@@ -7,7 +7,7 @@ export DESIGN_NAME     = dlfa_top
 export DESIGN_NICKNAME = dlfa_top
 
 export DLFA_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
-export NUM_CORES  = 4
+export NUM_CORES  = 8
 
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PAYLOAD     = RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -26,86 +26,183 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Early registers to the mean
+# Tree balance
 # ----------------------------------------------------------------------------
 
-# Below the clock port no two sinks share a buffer, so with 5% derates the
-# skew inside the partition is the nominal spread plus about a tenth of the
-# insertion. The plan's 0.35 ns then leaves about 0.18 ns of nominal spread,
-# and the tree builder gives 0.24 ns, with a tail of early registers that
-# share a few leaf nets. A leaf whose registers are on average more than
-# 0.04 ns ahead of the mean at the slow corner, with one of them more than
-# 0.07 ns, gets a buffer ahead of all its sinks, about 0.1 ns. Other
-# registers more than 0.07 ns ahead get one on their own clock pin. A buffer
-# per pin, as first tried, took the partition to 53.01% of its core. The
-# leaf buffer is an sg13g2_buf_4: an sg13g2_buf_2 there gave 163.7 ps of
-# clock slew at the typical corner against 150 and overshot the mean (0.393
-# ns inside the partition, run r12), where the sg13g2_buf_4 gives 93.7 ps
-# and 0.336 ns in sta on r12's routed partition.
+# Gated registers are clocked through a clock gate and a small tree of their
+# own, and arrived up to 0.4 ns after the free registers in the trials of
+# run r17 (sinks 1.74 to 2.13 ns at the slow corner). With 5% derates the
+# skew inside the
+# partition is the nominal spread plus about a tenth of the insertion, so
+# the nominal spread must stay near 0.15 ns for the plan's 0.35 ns. The
+# target is the 99th percentile of the sink arrivals at the slow corner
+# before any change. Each subtree whose latest sink is ahead of it by more
+# than the delay of one buffer (0.12 ns on a leaf, 0.15 ns on a branch)
+# gets a buffer on its root net, as high in the tree as possible, so that a
+# few buffers move many sinks. The walk repeats until no subtree is early,
+# and registers still 0.10 ns ahead get a buffer on their own clock pin.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
 
-set register_times [dict create]
-set register_pins  [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[[[$pin instance] cell] name] eq "RM_IHPSG13_1P_1024x32_c2_bm_bist"} continue
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $times core_clk slow]} {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set register_times $iterm [expr {[dict get $times core_clk slow] * 1e9}]
-        dict set register_pins $iterm $pin
+proc sink_arrivals {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times [dict create]
+    set ::sink_pins [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrival core_clk slow]} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set times $iterm [expr {[dict get $arrival core_clk slow] * 1e9}]
+            dict set ::sink_pins $iterm $pin
+        }
     }
-}
-set register_mean [expr {[tcl::mathop::+ {*}[dict values $register_times]] / [dict size $register_times]}]
-
-set early_nets [dict create]
-dict for {iterm time} $register_times {
-    if {$register_mean - $time > 0.07} {
-        dict lappend early_nets [$iterm getNet] $iterm
-    }
+    return $times
 }
 
-set leaves 0
-set single 0
-dict for {net early} $early_nets {
-    set loads {}
+# Nets below a clock net, through buffer inputs and clock gate clock pins
+proc tree_children {net} {
+    set children {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {([regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A") || ($master eq "sg13g2_slgcp_1" && $pin eq "CLK")} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend children [$output getNet]
+                }
+            }
         }
     }
-    set shortfall 0.0
-    set registers 0
-    set x 0.0
-    set y 0.0
-    foreach iterm $loads {
-        if {[dict exists $register_times $iterm]} {
-            set shortfall [expr {$shortfall + $register_mean - [dict get $register_times $iterm]}]
-            incr registers
-        }
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
+    return $children
+}
 
-    if {$registers == [llength $loads] && $shortfall / $registers > 0.04} {
-        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-            -location [list [expr {$x / $registers}] [expr {$y / $registers}]] -buffer_name early_leaf_delay
-        incr leaves
-        continue
+proc subtree_latest {net} {
+    if {[dict exists $::latest_memo $net]} {
+        return [dict get $::latest_memo $net]
     }
-    foreach iterm $early {
-        set box [$iterm getBBox]
-        insert_buffer -load_pins [list [dict get $register_pins $iterm]] -buffer_cell sg13g2_buf_1 \
-            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-            -buffer_name early_clock_delay
-        incr single
+    set latest ""
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::sink_times $iterm]} {
+            set time [dict get $::sink_times $iterm]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    foreach child [tree_children $net] {
+        set time [subtree_latest $child]
+        if {$time ne "" && ($latest eq "" || $time > $latest)} {
+            set latest $time
+        }
+    }
+    dict set ::latest_memo $net $latest
+    return $latest
+}
+
+proc early_subtrees {net target} {
+    set latest [subtree_latest $net]
+    if {$latest eq ""} {
+        return {}
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![dict exists $::sink_times $iterm]} {
+            set leaf 0
+        }
+    }
+    if {$target - $latest > ($leaf ? 0.12 : 0.15)} {
+        return [list $net]
+    }
+    set found {}
+    foreach child [tree_children $net] {
+        lappend found {*}[early_subtrees $child $target]
+    }
+    return $found
+}
+
+# insert_buffer may add a number to the names given, so the new buffer is
+# found beside the net that it was put on.
+proc mark_clock_buffer {net prefix} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match $prefix* [$inst getName]]} {
+            foreach pin [$inst getITerms] {
+                if {[$pin getNet] ne "NULL"} {
+                    [$pin getNet] setSigType CLOCK
+                }
+            }
+        }
     }
 }
-puts [format "early registers: %d leaves and %d single registers buffered, mean %.3f ns over %d registers" \
-    $leaves $single $register_mean [dict size $register_times]]
+
+set clock_root [$block findNet core_clk]
+set balance_count 0
+set ::sink_times [sink_arrivals]
+set sorted [lsort -real [dict values $::sink_times]]
+set target [lindex $sorted [expr {int(0.99 * [llength $sorted])}]]
+for {set round 0} {$round < 6} {incr round} {
+    set ::sink_times  [sink_arrivals]
+    set ::latest_memo [dict create]
+    set sorted [lsort -real [dict values $::sink_times]]
+    set early {}
+    foreach child [tree_children $clock_root] {
+        lappend early {*}[early_subtrees $child $target]
+    }
+    puts [format "balance round %d: target %.3f ns, sinks %.3f to %.3f ns, %d early subtrees" \
+        $round $target [lindex $sorted 0] [lindex $sorted end] [llength $early]]
+    if {![llength $early]} break
+
+    foreach net $early {
+        set driver ""
+        set loads 0
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+                if {![dict exists $::sink_times $iterm]} {
+                    set trunk 1
+                }
+            }
+        }
+        set box  [$driver getBBox]
+        set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set cell [expr {$trunk || $loads > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+            -buffer_name clock_balance$balance_count -net_name clock_balance_net$balance_count
+        mark_clock_buffer $net clock_balance$balance_count
+        incr balance_count
+    }
+}
+
+# Registers still ahead on a leaf that is on time, one sg13g2_buf_1 (about
+# 0.12 ns) a round
+set single 0
+for {set round 0} {$round < 3} {incr round} {
+    set ::sink_times [sink_arrivals]
+    set added 0
+    dict for {iterm time} $::sink_times {
+        if {$target - $time > 0.10 && [[[$iterm getInst] getMaster] getName] ne "RM_IHPSG13_1P_1024x32_c2_bm_bist"} {
+            set box [$iterm getBBox]
+            set net [$iterm getNet]
+            insert_buffer -load_pins [list [dict get $::sink_pins $iterm]] -buffer_cell sg13g2_buf_1 \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name early_clock_delay$single -net_name early_clock_net$single
+            mark_clock_buffer $net early_clock_delay$single
+            incr single
+            incr added
+        }
+    }
+    if {!$added} break
+}
+set ::sink_times [sink_arrivals]
+set sorted [lsort -real [dict values $::sink_times]]
+puts [format "tree balance: %d subtree buffers, %d single registers, sinks %.3f to %.3f ns at the slow corner" \
+    $balance_count $single [lindex $sorted 0] [lindex $sorted end]]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -209,6 +209,10 @@ puts "link clock: [llength $rising] rising capture flops and the inverter on the
 global_connect
 detailed_placement
 
+# Left to choose, the tree builder takes sg13g2_buf_16 for every buffer.
+# Leaves of eight sinks are driven by sg13g2_buf_4 and the branches above
+# them by sg13g2_buf_4 or sg13g2_buf_8, which is enough for 100 um legs.
 set tree_nets {core_registers0 core_registers1 core_registers2 core_registers3 rx_tree_root ring_root}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets -clk_nets $tree_nets]
+    -distance_between_buffers 100 -repair_clock_nets -clk_nets $tree_nets \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4]
