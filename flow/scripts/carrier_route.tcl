@@ -60,3 +60,9 @@ puts "carrier_route: $count diodes beside the bank address, control and long dat
 global_connect
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Clock tree balance on global routes
+# ----------------------------------------------------------------------------
+
+source $::env(DLFA_ROOT)/flow/scripts/carrier_clock_trim.tcl

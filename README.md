@@ -160,10 +160,12 @@ level in `build/handoff`: GDS, abstract LEF, Liberty at three corners, the
 sign-off netlist, sign-off SPEF at slow and fast, the constraints of both
 modes written out at each corner, and the top's lane and clock reports, with
 a checksum manifest; `doc/integration.rst` lists every file), and `make model`, `make cases`, `make bench`,
-`make mutants`. ORFS runs with four threads a level (`NUM_CORES`), so runs
-repeat exactly. Flow stages are redone only when the content of
-their inputs changes (`flow/stage.sh`). Make `build/` a link to a folder
-outside the checkout before building.
+`make mutants`. ORFS runs with eight threads a level (`NUM_CORES`, four
+up to release 1.1), so runs repeat exactly. Flow stages are redone only when
+the content of their inputs changes (`flow/stage.sh`): each hook script
+counts toward the stage that first runs it, and nothing is touched when a
+level is up to date. Make `build/` a link to a folder outside the checkout
+before building.
 
 ## Layout of the repository
 
@@ -251,12 +253,6 @@ What the runs leave unjudged or unproved:
   recorded by a run of its own, and then judged with the release bars.
 - The partition's clock tree uses about 1,080 sg13g2_buf_16 cells (about 14.6
   of its 33 mW), and its west logic packs at mid-height.
-- `flow/stage.sh` touches the databases of every stage that it reuses, so a
-  level's sign-off SPEF can then predate its database: the own checks take
-  their own nominal extraction in that case and say so in their reports. In
-  r14 the partition's release run was repeated after the last touch, so that
-  the own checks read sign-off's SPEF of both levels.
-- `flow/stage.sh` hashes every script in `flow/scripts` for a level's
-  floorplan stage, whichever stage reads it. The ECO script now lives in
-  `flow/eco`, so it no longer reruns the top's flow, but a change to a shared
-  script such as `write_views.tcl` still reruns both levels.
+- The partition's views are rewritten when the partition's finish stage
+  runs again, not when `flow/scripts/write_views.tcl` alone changes, since
+  `flow/stage.sh` counts that script toward no stage.
