@@ -137,6 +137,54 @@ proc mark_clock_buffer {net prefix} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Fanout of the tree's buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder gave the root buffer of one gated tree 16 branch buffers
+# (run r19), over Liberty's fanout limit of 8. Each clock net of a buffer
+# with more than eight loads is split by location into groups of at most
+# eight, each behind a buffer of the driver's size at the group's center.
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_buf_} $master]} continue
+
+    set sta_pins [dict create]
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    set by_x {}
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        lappend by_x [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set by_x   [lsort -real -index 1 $by_x]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $by_x [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+        insert_buffer -load_pins [lmap member $members {dict get $sta_pins [lindex $member 0]}] -buffer_cell $master \
+            -location [list $x $y] -buffer_name clock_split$split_count -net_name clock_split_net$split_count
+        mark_clock_buffer $net clock_split$split_count
+        incr split_count
+    }
+}
+puts "clock nets split by fanout: $split_count buffers added"
+
 set clock_root [$block findNet core_clk]
 set balance_count 0
 set ::sink_times [sink_arrivals]
