@@ -425,19 +425,23 @@ neighbor matches its core clock tree to the mean of the first row. The link
 lanes are timed against the ``rx_clk`` pin, and the capture branch reaches the
 lanes' ten capture flops. The figures in ns are given in the following table.
 
-=============================================  ===============  ===============  ===============  ===============
-Clock and sinks                                Slow, derated    Slow, nominal    Fast, derated    Fast, nominal
-=============================================  ===============  ===============  ===============  ===============
-``core_clk``, every register, mean midway      --               2.707            --               1.204
-between early and late
-``core_clk``, partition clock pins, latest     1.379            1.314            0.616            0.587
-``core_clk``, every flop and SRAM, latest      3.016            2.873            1.335            1.271
-``rx_clk``, lane capture flops, earliest       0.504 to 0.645   --               0.197 to 0.251   --
-early to latest late
-``rx_clk``, every sink, latest                 2.975            2.833            1.382            1.317
-=============================================  ===============  ===============  ===============  ===============
+=============================================  =======  ===============  ===============  ===============  ===============
+Clock and sinks                                Release  Slow, derated    Slow, nominal    Fast, derated    Fast, nominal
+=============================================  =======  ===============  ===============  ===============  ===============
+``core_clk``, every register, mean midway      1.2      --               3.164            --               1.362
+between early and late                         1.1      --               2.707            --               1.204
+``core_clk``, partition clock pins, latest     1.2      1.468            1.398            0.673            0.641
+                                               1.1      1.379            1.314            0.616            0.587
+``core_clk``, every flop and SRAM, latest      1.2      3.516            3.349            1.519            1.447
+                                               1.1      3.016            2.873            1.335            1.271
+``rx_clk``, lane capture flops, earliest       1.2      0.518 to 0.668   --               0.201 to 0.258   --
+early to latest late                           1.1      0.504 to 0.645   --               0.197 to 0.251   --
+``rx_clk``, every sink, latest                 1.2      3.369            3.209            1.459            1.390
+                                               1.1      2.975            2.833            1.382            1.317
+=============================================  =======  ===============  ===============  ===============  ===============
 
-The figures are those of the release run r14, flat through the hierarchy
+The figures of release 1.2 are those of its release run r19, and those of
+release 1.1 of run r14, flat through the hierarchy
 with sign-off's SPEF of each level, and the reports of section 1.1 give them
 sink by sink. The specification limits insertion at the slow
 corner to 5.1 ns for ``core_clk`` and to 3.5 ns for ``rx_clk``. Skew and
@@ -446,26 +450,33 @@ arrival at another, less the difference of late and early arrival on the
 clock path that the two share. They are given against their limits in the
 following table.
 
-=========================================  ===============  ===============  ========
-Figure                                     Slow             Fast             Limit
-=========================================  ===============  ===============  ========
-``core_clk`` skew over every flop and      0.490 (0.279)    0.276 (0.184)    0.8 ns
-SRAM, flat
-``core_clk`` skew inside a partition       0.338 (0.209)    0.140 (0.081)    0.35 ns
-(plan budget)
-``core_clk`` spread over the partition     0.136 (0.071)    0.076 (0.045)    0.15 ns
-pins (plan budget)
-``rx_clk`` spread over the capture flops   0.112 (0.084)    0.043 (0.033)    0.5 ns
-=========================================  ===============  ===============  ========
+=========================================  =======  ===============  ===============  ========
+Figure                                     Release  Slow             Fast             Limit
+=========================================  =======  ===============  ===============  ========
+``core_clk`` skew over every flop and      1.2      0.606 (0.350)    0.276 (0.165)    0.8 ns
+SRAM, flat                                 1.1      0.490 (0.279)    0.276 (0.184)
+``core_clk`` skew inside a partition       1.2      0.404 (0.217)    0.173 (0.095)    0.45 ns
+(plan budget)                              1.1      0.338 (0.209)    0.140 (0.081)    0.35 ns
+``core_clk`` spread over the partition     1.2      0.166 (0.093)    0.104 (0.069)    0.15 ns
+pins (plan budget)                         1.1      0.136 (0.071)    0.076 (0.045)
+``rx_clk`` spread over the capture flops   1.2      0.119 (0.091)    0.045 (0.034)    0.5 ns
+                                           1.1      0.112 (0.084)    0.043 (0.033)
+=========================================  =======  ===============  ===============  ========
 
 Nominal figures are in brackets. The ``core_clk`` skew meets the
-specification's limit, and the two budgets of the plan inside it are met at
-both corners. In release 1.0 (run r12) the skew inside a partition was 0.393
-ns and the spread over the partition pins 0.166 ns at slow; the partition's
-early-leaf buffers are now sg13g2_buf_4. The spine's legs still take different
-metal layers in routing (section 8). In run r10, before the clock fixes, the skew was
-0.892 ns at slow, with the payload macros' read clocks 0.55 ns ahead of the
-partitions' registers.
+specification's limit in both releases. Release 1.2's smaller trees take
+0.41 ns more from the partition pin to its latest sink at slow, and the
+derates on that path raise the skew inside a partition, so its budget is
+0.45 ns from release 1.2 on, as section 6 of the specification derives. The
+spread over the partition pins misses its budget by 0.016 ns at slow in
+release 1.2. The router took the spine's leg from its center to its lower
+split around congestion in the west strip, over 1,362 um of wire against
+640 um in r14, so that the partitions below it are clocked later (section
+8). In release 1.0 (run r12) the skew
+inside a partition was 0.393 ns and the spread over the partition pins 0.166
+ns at slow. In run r10, before the clock fixes, the skew was 0.892 ns at
+slow, with the payload macros' read clocks 0.55 ns ahead of the partitions'
+registers.
 
 4.3 Lane skew
 -------------

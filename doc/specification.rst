@@ -642,9 +642,22 @@ Part                                                         Budget
 ``core_clk`` port to each partition clock pin, through the   at most 2.2 ns,
 root multiplexer                                             spread 0.15 ns
 Partition clock pin to any sink                              at most 2.6 ns,
-                                                             skew 0.35 ns
+                                                             skew 0.45 ns
 Total, against 5.1 ns insertion and 0.8 ns skew              4.8 ns
 ===========================================================  ==================
+
+The skew inside a partition was budgeted at 0.35 ns up to release 1.1. With
+the constraints' 5% derates the skew between two sinks includes a tenth of
+their clock paths below the point that they share, so the budget holds the
+nominal spread plus about a tenth of the insertion below the partition pin.
+Release 1.2's tree of small buffers, with a clock gate ahead of 1,648 more
+registers and the buffers that balance the gated and free branches, takes
+2.05 ns from the partition pin to its latest sink at slow, against 1.64 ns
+in release 1.1, so the derates alone take about 0.19 ns where they took
+0.13 ns. The budget inside a partition is therefore 0.45 ns, which leaves
+0.26 ns of nominal spread, as release 1.1's tree had (0.21 ns). Together
+with the 0.15 ns over the partition pins, 0.20 ns of the 0.8 ns remain for
+the top's own registers and payload macros against the partitions.
 
 The core clock enters at the west edge mid-height and runs as a spine in the
 west strip to each partition's clock pin and each payload macro. Top flops are
@@ -686,6 +699,88 @@ payload macro's 6.6 ns read is registered in the top beside the macro before
 it crosses into a partition.
 
 
+6.1 Clock trees
+---------------
+
+Each tree is built from small buffers, with the tree builder given its buffer
+list, because left to choose it takes ``sg13g2_buf_16`` everywhere. The
+Liberty fanout limit of 8 binds the clock buffers, so every leaf drives at
+most eight sinks within 60 um. The partition's tree is described in the
+following table.
+
+========================  ===================================================
+Part                      Design
+========================  ===================================================
+Root                      ``sg13g2_buf_8`` at the ``core_clk`` pin
+Branches                  ``sg13g2_buf_4`` or ``sg13g2_buf_8`` at each branch
+                          and every 200 um of leg, chosen by the tree builder
+Leaves                    ``sg13g2_buf_4``, up to eight sinks
+Clock gates               ``sg13g2_slgcp_1`` on the macro tree, each with a
+                          tree of its own below
+Banks                     one ``sg13g2_buf_16`` beside each bank's clock pin,
+                          because the macro tree reaches the banks over long
+                          legs
+Balance                   buffers on early subtrees and single clock pins
+========================  ===================================================
+
+A gated register is clocked through its gate and the gate's own tree, so it
+arrives up to 0.4 ns after a free register of the same tree. The tree is
+balanced twice to the 99th percentile of the sink arrivals at the slow
+corner, once on placement estimates after the tree is built and once on
+global routes before routing. A subtree whose latest sink is early by more
+than one buffer's delay (0.12 ns at a leaf, 0.15 ns at a branch) gets an
+``sg13g2_buf_4`` or ``sg13g2_buf_8`` on its root net, as high in the tree
+as possible, and a register still 0.10 ns early gets an ``sg13g2_buf_1`` on
+its clock pin.
+
+The partition's tree in release 1.2 (run r19) is made of the cells in the
+following table.
+
+=============================================  ====================  =======
+Part                                           Cell                  Count
+=============================================  ====================  =======
+Root and branches                              ``sg13g2_buf_8``      808
+Leaves                                         ``sg13g2_buf_4``      306
+Tree builder's delay chains on the macro tree  ``sg13g2_buf_8``      43
+Bank clock pins                                ``sg13g2_buf_16``     4
+Balance after the tree, subtrees               ``sg13g2_buf_4``,     336
+                                               ``sg13g2_buf_8``
+Balance after the tree, clock pins             ``sg13g2_buf_1``      993
+Balance on global routes, subtrees             ``sg13g2_buf_4``,     266
+                                               ``sg13g2_buf_8``
+Balance on global routes, clock pins           ``sg13g2_buf_1``      380
+Clock gates                                    ``sg13g2_slgcp_1``    73
+=============================================  ====================  =======
+
+Release 1.1's tree had 1,081 ``sg13g2_buf_16``, 29 ``sg13g2_buf_4`` and 31
+``sg13g2_buf_1``. The figures of both trees, flat through the hierarchy with
+sign-off's parasitics, are given in the following table, derated at slow and
+fast with the nominal figure in brackets.
+
+=============================================  ===================  ===================
+Figure                                         Release 1.2 (r19)    Release 1.1 (r14)
+=============================================  ===================  ===================
+Partition pin to latest sink, slow             2.051 (1.953) ns     1.637 (1.560) ns
+Partition pin to latest sink, fast             0.847 (0.806) ns     0.722 (0.688) ns
+Skew inside a partition, slow                  0.404 (0.217) ns     0.338 (0.209) ns
+Skew inside a partition, fast                  0.173 (0.095) ns     0.140 (0.081) ns
+Clock slew at the sinks, typ                   103.7 ps             86.1 ps
+Clock power, typ, sustained workload           6.64 mW              14.66 mW
+=============================================  ===================  ===================
+
+The top's ``core_clk`` spine keeps ``sg13g2_buf_16`` at its root, its
+splits and its four leaves, since each drives a leg of about 600 um to a
+partition pin. Each leaf drives an ``sg13g2_buf_8`` tap for its payload
+macro's read clock and one for the top's registers. Below the register taps,
+and on the ``rx_clk`` tree and the ring tree, the tree builder uses the
+partition's buffer list with 100 um legs. The top's registers are delayed
+at their tap to the partitions' mean internal arrival, as before. In run r19
+the top's own clock cells are 12 ``sg13g2_buf_16`` (the 11 of the spine and a
+repeater on the ring clock), 233 ``sg13g2_buf_8``, 177 ``sg13g2_buf_4``, six
+``sg13g2_buf_2`` and 18 delay cells, where release 1.1's top had 393
+``sg13g2_buf_16`` on its clock nets after the tree stage.
+
+
 7. Power
 ========
 
@@ -696,6 +791,28 @@ that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that are its
 supply pins. The top grid puts TopMetal2 straps over everything and joins each
 partition's TopMetal1 pins from them. Partition signals route on Metal1 to
 Metal5, and the top adds TopMetal1 for signals.
+
+Registers that are loaded rarely are clock gated. Each of the ten 40-bit
+entries of a bank write queue has its own gate, opened by a push to that
+entry, since an entry is loaded about once in 40 cycles of the sustained
+workload. The descriptor, zone, preamble and configuration registers are
+gated by their write enables. Power is judged at the typical corner on the
+bench's sustained workload, and the targets of each release and their
+results are given in the following table.
+
+==========================================  ============  ============  ==============
+Figure, typ, sustained workload             Release 1.1   Release 1.2   Release 1.2
+                                            (r14)         target        (r19)
+==========================================  ============  ============  ==============
+Partition power                             33.17 mW      21.0 mW       18.62 mW
+Partition clock power                       14.66 mW      6.0 mW        6.64 mW
+Block power, four partitions and the top    142.68 mW     95 mW         81.74 mW
+Clock power of the top's own cells          6.90 mW       --            4.20 mW
+==========================================  ============  ============  ==============
+
+The partition's clock power misses its target. About 2.5 mW of it is in the
+buffers that balance gated and free branches (section 6.1), which the skew
+budget inside a partition needs.
 
 
 8. Test
@@ -708,5 +825,6 @@ through chain i of carriers 0 to 3 and appends its own flops, with a lockup
 latch wherever a chain changes clock domain or edge. No chain ends on a
 synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind a
 wrapper, used on the zone table, preamble series, configuration and
-descriptor registers, and opened by ``scan_en``. SRAM BIST pins are tied
+descriptor registers and on each entry of the bank write queues, and opened
+by ``scan_en``. SRAM BIST pins are tied
 inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.

@@ -129,8 +129,9 @@ Top
 Trial topA ran the top's tree stage on a copy of r14's placed top with the
 buffer list of trial a in ``flow/scripts/top_clocks.tcl`` (100 um legs) and
 r14's partition views. The spine and register taps are the top's own and
-keep their sizes. The builder's buffers fell from 393 ``sg13g2_buf_16`` to
-233 ``sg13g2_buf_8`` and 182 ``sg13g2_buf_4``, and the clock group of the
+keep their sizes. The clock buffers after the tree stage went from 393
+``sg13g2_buf_16`` (the spine's 11 among them) to 11 ``sg13g2_buf_16``, 233
+``sg13g2_buf_8`` and 182 ``sg13g2_buf_4``, and the clock group of the
 stage's report from 3.15 to 1.88 mW at slow and from 5.19 to 3.00 mW at
 fast. The register taps met their target as before (``core registers 0: 4
 delay cells, mean 3.096 ns`` against 3.063 ns).

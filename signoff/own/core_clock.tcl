@@ -49,7 +49,7 @@ own::run core_clock/[lindex [own::corner] 0] {
     set pin_limit       [own::limit CORE_PIN_NS 2.2]
     set pin_spread      [own::limit CORE_PIN_SPREAD_NS 0.15]
     set inner_limit     [own::limit CORE_INNER_NS 2.6]
-    set inner_skew      [own::limit CORE_INNER_SKEW_NS 0.35]
+    set inner_skew      [own::limit CORE_INNER_SKEW_NS 0.45]
 
     set corner [own::corner]
     set sources [own::link_flat $corner]

@@ -10,7 +10,20 @@ four hardened partitions, `dlfa_carrier`, and 20 SRAM macros.
 
 ![Top level dlfa_top after routing and its ECO stage, run r14](runs/pictures/r14_top_routed.png)
 
-**Status: release 1.1 is run r14, signed off at both levels.** Run r14 built
+**Status: release 1.1 (run r14, built from commit 11201ff, documents up to
+eaf3939) is the signed-off release. Release 1.2 is not signed off yet.**
+Release 1.2 gates the bank write queues by entry and builds both levels'
+clock trees from small buffers. Its first release run (r18, commit 57cb9f1)
+missed the plan's clock budgets, and its second (r19, commit 9932e67)
+failed the partition's sign-off on one pin, the fanout of 16 at the root
+buffer of one gated tree (limit 8); the partition's 29 other checks passed.
+Run r20 builds commit 1e74c6c, which splits such nets, from a clean
+checkout. The figures of release 1.2 below are r19's
+(`runs/r19_release.rst`): partition power 18.62 mW (33.17 mW in release
+1.1), its clock power 6.64 mW against a target of 6.0 mW (missed), setup
++0.451 ns and hold +0.053 ns.
+
+Release 1.1 was signed off as follows. Run r14 built
 commit 11201ff from a clean checkout with an empty build folder (`make -j2
 signoff SIGNOFF_FLAGS=--record`). In the same checkout the top's ECO stage
 was then changed twice and run again by content (commits 2218d25 and 361de47,
@@ -25,7 +38,8 @@ derated at slow (0.8 allowed), the skew inside a partition 0.338 ns and the
 spread over the partition pins 0.136 ns (the plan's 0.35 and 0.15 ns), lane
 skew -0.401 ns (±0.6), `rx_clk` insertion 2.975 ns (3.5); flat timing,
 utilization (52.99%), channels, scan shift and reset reach pass, and the
-strict antenna deck finds no marker on the merged top GDS.
+strict antenna deck finds no marker on the merged top GDS. Release 1.1 stays
+buildable from commit eaf3939, whose flow scripts are those of its build.
 
 The top's antenna check now judges the nets across the partition edge: the
 partition's abstract LEF carries the antenna gate and diffusion area of each
@@ -48,6 +62,32 @@ specification (partition die 1,761.48 x 1,174.32 um, 1.5:1; top die
 report, a review or a failing test, named in its commit.
 
 ## Release notes
+
+Release 1.2 (commits 553397c to 1e74c6c, runs r17 to r20) differs from
+release 1.1 as follows. Its figures are those of run r19.
+
+- Each of the ten 40-bit entries of a bank write queue has its own clock
+  gate, opened by a push to that entry or by `scan_en` (the RTL's first
+  change since its freeze, for the power report of release 1.1). The
+  partition's power falls from 33.17 to 18.62 mW, its sequential power from
+  14.47 to 8.00 mW.
+- Both levels' tree builders use `sg13g2_buf_4` leaves and `sg13g2_buf_4`
+  or `sg13g2_buf_8` branches in place of `sg13g2_buf_16` (200 um legs in the
+  partition, 100 um at the top). The partition's tree is balanced after the
+  tree stage on placement estimates and again before routing on global
+  routes, by buffers on early subtrees and on single clock pins, and clock
+  nets of more than eight loads are split. The partition's clock power falls
+  from 14.66 to 6.64 mW, the top's own from 6.90 to 4.20 mW.
+- The IFFT neighbor sees a later core clock: the mean arrival at the
+  registers is 3.164 ns at slow and 1.362 ns at fast (2.707 and 1.204 ns in
+  release 1.1), and the latest flop or SRAM 3.516 ns (3.016 ns) derated at
+  slow. Section 4.2 of the integration notes gives every figure beside
+  release 1.1's.
+- The skew budget inside a partition is 0.45 ns (0.35 ns before), because
+  the derates on the longer tree below the partition pin take 0.19 ns of it
+  (section 6 of the specification). The 0.8 ns limit is unchanged.
+- `flow/stage.sh` counts each hook script toward the stage that runs it and
+  touches nothing when a level is up to date; ORFS runs with eight threads.
 
 Release 1.1 (run r14, commits 11201ff to 361de47) differs from release 1.0
 (run r12) as follows.
@@ -90,6 +130,18 @@ full pass of both levels (partition r02, top r04) as follows.
 
 ## Targets and results
 
+The power targets of release 1.2 are its own, beside the locked limits, and
+are given in the following table with their results. Power is sign-off's
+`power` check at the typical corner on the bench's sustained workload.
+
+| Target | Release 1.1 (r14) | Release 1.2 target | Release 1.2 result | Run |
+|---|---|---|---|---|
+| Partition `power_mw` | 33.17 mW | at most 21.0 mW | 18.62 mW | r19 |
+| Partition `clock_power_mw` | 14.66 mW | at most 6.0 mW | 6.64 mW, missed (r18: 6.35 mW, with the plan's clock budgets missed) | r19 |
+| Top `power_mw`, the block | 142.68 mW | at most 95 mW | 81.74 mW (each partition at 18.62 mW) | r19 top release run |
+| Everything that release 1.1 signs off | SIGNOFF PASS, own checks pass | unchanged | partition: electrical fails on one pin; own `core_clock` fails at slow on the spread over the partition pins (0.166 ns against 0.15) | r19 |
+
+The rest of this section gives release 1.1's figures.
 The figures are from run r14 (release 1.1) unless the row names another run.
 Clock and lane figures are given with the constraints' 5% derates as the
 timer bounds them, and judged so, with the nominal figure in brackets. Runs
