@@ -15,7 +15,9 @@ function is defined in *Ebetsu-DLFA downlink frame assembler* and its ports
 and registers in *Ebetsu-DLFA interface*. Release 1.1 is the layout of run
 r14, which passes sign-off with the release bars at both levels, and every
 check of the project's own (section 8). Release 1.0 (run r12) was not signed
-off.
+off. Release 1.2 gates the bank write queues and builds the clock trees from
+small buffers, which lowers the power (section 3.3) and moves the clock
+insertion (section 4.2); it is not signed off yet.
 
 The chip places and routes ``dlfa_top`` alone. The partition's views are
 delivered so that the block can be timed flat through the hierarchy.
@@ -367,20 +369,23 @@ activity of the bench's sustained workload run (``case=workload``) with
 ``core_clk`` at 9.434 ns. Glitch power is not counted. The figures are given
 in the following table.
 
-=========================================  ============  ======  =====
-Figure                                     Result        Limit   Run
-=========================================  ============  ======  =====
-Static IR drop, ``dlfa_carrier``           0.098%        1.5%    r14
-Static IR drop, ``dlfa_top`` (estimate)    0.171%        1.5%    r14
-Power, ``dlfa_carrier``                    33.17 mW      --      r14
-Power, ``dlfa_top`` with four partitions   142.68 mW     --      r14
+=========================================  ============  ============  ======
+Figure                                     Release 1.2   Release 1.1   Limit
+                                           (r19)         (r14)
+=========================================  ============  ============  ======
+Static IR drop, ``dlfa_carrier``           0.070%        0.098%        1.5%
+Static IR drop, ``dlfa_top`` (estimate)    0.136%        0.171%        1.5%
+Power, ``dlfa_carrier``                    18.62 mW      33.17 mW      --
+Clock power, ``dlfa_carrier``              6.64 mW       14.66 mW      --
+Power, ``dlfa_top`` with four partitions   81.74 mW      142.68 mW     --
 (estimate)
-=========================================  ============  ======  =====
+=========================================  ============  ============  ======
 
 The partition's power is that of ``u_carrier0`` in the top's workload run. The
 top's power, and the drop that it gives, take each partition at that figure,
-so both are estimates. About 14.6 mW of the partition's power is its clock
-tree (run r02).
+so both are estimates. From release 1.2 each entry of a bank write queue has
+its own clock gate, and the trees are built from small buffers (section 6.1
+of the specification).
 
 
 4. Clocks
@@ -730,8 +735,10 @@ test patterns.
 8. Open items
 =============
 
-Release 1.1 (run r14) passes sign-off with the release bars at both levels, and no item is open in the sign-off's pending list. What the runs leave unjudged or unproved, and
-what was seen but not mended, is given in the following table.
+Release 1.1 (run r14) passes sign-off with the release bars at both levels.
+Release 1.2 is not signed off yet, and the README gives its state. What the
+runs leave unjudged or unproved, and what was seen but not mended, is given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -739,17 +746,19 @@ what was seen but not mended, is given in the following table.
 
    * - Item
      - Reason
-   * - The core spine's equal legs take different metal layers in routing
-       (r12: Metal4 on some, TopMetal1 on others), so the partition pins'
-       arrivals depend on the router. In r14 the spread over the partition
-       pins is 0.136 ns at slow against the plan's 0.15 ns (0.166 ns in r12).
-     - Clock nets on Metal5 and TopMetal1 did not route globally, and a wide
-       rule on the spine ended in congestion after hold repair (trials r15a,
+   * - The spread over the partition clock pins is 0.166 ns at slow in
+       release 1.2 (r19) against the plan's 0.15 ns (0.136 ns in r14, 0.252
+       ns in r18).
+     - The global router takes the spine's leg from its center to its lower
+       split around congestion in the west strip (1,362 um of wire in r19
+       against 640 um in r14). Clock nets on Metal5 and TopMetal1, and a
+       wide rule on the spine, failed in global routing (trials r15a,
        r15b). Balancing the legs after routing was not tried.
-   * - The skew inside a partition is 0.338 ns at slow against the plan's
-       0.35 ns.
-     - The margin is 12 ps. The early leaves and registers are buffered by
-       their arrival on the placed tree, which routing moves.
+   * - The partition's clock power is 6.64 mW (r19) against release 1.2's
+       target of 6.0 mW.
+     - About 2.5 mW is in the buffers that balance gated and free branches
+       to the skew budget inside a partition; without them (r18) the budget
+       was missed.
    * - The top's routing script repairs wires after it places the diodes
        beside gates that partition outputs drive, so 43 of those nets were
        left with no diode on their first segment.
