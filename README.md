@@ -234,17 +234,35 @@ before building.
 
 ## Open items
 
-Nothing is listed in `signoff/pending`: both levels pass sign-off with the
-release bars in run r14, and every own check passes on it. What was seen but
-not mended at its cause:
+`signoff/pending` lists two items of release 1.2, both own: the partition's
+clock power (6.64 mW in r19 against the target of 6.0 mW) and the own check
+`core_clock`, whose spread over the partition pins is 0.166 ns at slow in
+r19 against the plan's 0.15 ns. Release 1.2 is not signed off: r19's
+partition failed `electrical` on one pin, which commit 1e74c6c mends, and
+run r20 builds that commit. What was seen but not mended at its cause:
 
-- The core spine's equal legs take different metal layers in routing, so the
-  spread over the partition pins follows the router (0.166 ns in r12, 0.136
-  ns in r14, against the plan's 0.15). Clock nets on Metal5 and TopMetal1,
-  and a wide rule on the spine, both failed in global routing (trials r15a,
-  r15b); balancing the legs after routing was not tried.
-- The skew inside a partition is 0.338 ns against the plan's 0.35 ns at slow,
-  a margin of 12 ps.
+- The core spine's equal legs take different routes, so the spread over the
+  partition pins follows the router (0.166 ns in r12, 0.136 ns in r14,
+  0.252 ns in r18, 0.166 ns in r19, against the plan's 0.15). In r18 and
+  r19 the global router took the leg from the center to the lower split
+  around congestion in the west strip (1,488 and 1,362 um of wire, 640 um
+  in r14). Clock nets on Metal5 and TopMetal1, and a wide rule on the
+  spine, both failed in global routing (trials r15a, r15b); balancing the
+  legs after routing was not tried.
+- The partition's clock power misses its target because about 2.5 mW of it
+  is in the 1,975 buffers that balance the gated and free branches. Three
+  attempts were judged: the tree balanced on placement estimates (r18, 6.35
+  mW, with the skew budgets missed), balanced again on global routes (r19,
+  6.64 mW), and the tree builder's delay chains removed (trial t2 of r19,
+  6.89 mW in the estimate against 6.64). Leaves sized to their load in
+  place of pin buffers were not tried.
+- The skew budget inside a partition is re-derived as 0.45 ns for release
+  1.2 (specification, section 6); r19 gives 0.404 ns at slow, which misses
+  release 1.1's 0.35 ns.
+- The partition's tree holds 3,136 clock buffers (1,141 in release 1.1), of
+  them 1,373 `sg13g2_buf_1` on single clock pins, and the balance steps'
+  buffers are placed by their arrival on estimated and globally routed
+  wires, which routing moves.
 - The top's routing script repairs wires after placing the diodes beside the
   gates that partition outputs drive, which left 43 split nets without a
   diode; the ECO stage adds them (commit 361de47). The script's order is
@@ -303,8 +321,7 @@ What the runs leave unjudged or unproved:
   layouts.
 - `signoff run --release` does not take `--record`, so a release is built,
   recorded by a run of its own, and then judged with the release bars.
-- The partition's clock tree uses about 1,080 sg13g2_buf_16 cells (about 14.6
-  of its 33 mW), and its west logic packs at mid-height.
+- The partition's west logic packs at mid-height.
 - The partition's views are rewritten when the partition's finish stage
   runs again, not when `flow/scripts/write_views.tcl` alone changes, since
   `flow/stage.sh` counts that script toward no stage.
