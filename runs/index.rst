@@ -284,3 +284,53 @@ that the run did not reach the stage that gives the figure.
      - 0
      - --
      - :doc:`r14_release`
+   * - r17
+     - dlfa_carrier, dlfa_top
+     - clock tree stage on placed copies, buffer lists and balance step
+     - +0.253 (h4)
+     - 0.00
+     - --
+     - --
+     - --
+     - --
+     - :doc:`r17_tree_trials`
+   * - r18
+     - dlfa_carrier
+     - GDS from a clean checkout (commit 57cb9f1), recording sign-off run and own checks
+     - +0.387
+     - 0.00
+     - +0.047
+     - 0
+     - --
+     - 473,544
+     - :doc:`r20_release`
+   * - r18
+     - dlfa_top
+     - GDS and ECO, recording sign-off run and own checks (core_clock failed)
+     - +0.300
+     - 0.00
+     - +0.022
+     - 0
+     - --
+     - 164,940
+     - :doc:`r20_release`
+   * - r19
+     - dlfa_carrier
+     - GDS from a clean checkout (commit 9932e67), release sign-off run, electrical failed on one pin
+     - +0.451
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 480,716
+     - :doc:`r20_release`
+   * - r19
+     - dlfa_top
+     - GDS and ECO, release sign-off run (levels and record failed)
+     - +0.245
+     - 0.00
+     - +0.031
+     - 0
+     - 0
+     - 163,864
+     - :doc:`r20_release`

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r19_release.rst : release run 1.2 and its first attempt
+.. r20_release.rst : release run 1.2 and the runs before it
 .. ============================================================================
 
 ==============================
-r18 and r19: release run 1.2
+r18 to r20: release run 1.2
 ==============================
 
 Release 1.2 gates the bank write queues by entry and builds both levels'

@@ -19,7 +19,7 @@ failed the partition's sign-off on one pin, the fanout of 16 at the root
 buffer of one gated tree (limit 8); the partition's 29 other checks passed.
 Run r20 builds commit 1e74c6c, which splits such nets, from a clean
 checkout. The figures of release 1.2 below are r19's
-(`runs/r19_release.rst`): partition power 18.62 mW (33.17 mW in release
+(`runs/r20_release.rst`): partition power 18.62 mW (33.17 mW in release
 1.1), its clock power 6.64 mW against a target of 6.0 mW (missed), setup
 +0.451 ns and hold +0.053 ns.
 
