@@ -188,9 +188,9 @@ signed off.
 
 The test command, which CI runs through `.ci/run`, is the following. It
 passed through `.ci/run` in a clean clone with an empty HOME at commit
-95e4bba, in 13.9 minutes (and at 361de47, the last commit that changed a
-flow script, in 17.3 minutes); later commits change records and documents
-only.
+96c942e, in 14.7 minutes, and at 57cb9f1 in 12.9 minutes; later commits
+change records and documents, and the partition's tree and routing hooks,
+which CI does not run.
 
     make ci
 
