@@ -371,13 +371,13 @@ in the following table.
 
 =========================================  ============  ============  ======
 Figure                                     Release 1.2   Release 1.1   Limit
-                                           (r19)         (r14)
+                                           (r20)         (r14)
 =========================================  ============  ============  ======
 Static IR drop, ``dlfa_carrier``           0.070%        0.098%        1.5%
 Static IR drop, ``dlfa_top`` (estimate)    0.136%        0.171%        1.5%
 Power, ``dlfa_carrier``                    18.62 mW      33.17 mW      --
 Clock power, ``dlfa_carrier``              6.64 mW       14.66 mW      --
-Power, ``dlfa_top`` with four partitions   81.74 mW      142.68 mW     --
+Power, ``dlfa_top`` with four partitions   81.69 mW      142.68 mW     --
 (estimate)
 =========================================  ============  ============  ======
 
@@ -433,19 +433,19 @@ lanes' ten capture flops. The figures in ns are given in the following table.
 =============================================  =======  ===============  ===============  ===============  ===============
 Clock and sinks                                Release  Slow, derated    Slow, nominal    Fast, derated    Fast, nominal
 =============================================  =======  ===============  ===============  ===============  ===============
-``core_clk``, every register, mean midway      1.2      --               3.164            --               1.362
+``core_clk``, every register, mean midway      1.2      --               3.101            --               1.319
 between early and late                         1.1      --               2.707            --               1.204
-``core_clk``, partition clock pins, latest     1.2      1.468            1.398            0.673            0.641
+``core_clk``, partition clock pins, latest     1.2      1.380            1.314            0.611            0.581
                                                1.1      1.379            1.314            0.616            0.587
-``core_clk``, every flop and SRAM, latest      1.2      3.516            3.349            1.519            1.447
+``core_clk``, every flop and SRAM, latest      1.2      3.434            3.270            1.458            1.388
                                                1.1      3.016            2.873            1.335            1.271
-``rx_clk``, lane capture flops, earliest       1.2      0.518 to 0.668   --               0.201 to 0.258   --
+``rx_clk``, lane capture flops, earliest       1.2      0.527 to 0.675   --               0.204 to 0.260   --
 early to latest late                           1.1      0.504 to 0.645   --               0.197 to 0.251   --
-``rx_clk``, every sink, latest                 1.2      3.369            3.209            1.459            1.390
+``rx_clk``, every sink, latest                 1.2      3.294            3.137            1.400            1.333
                                                1.1      2.975            2.833            1.382            1.317
 =============================================  =======  ===============  ===============  ===============  ===============
 
-The figures of release 1.2 are those of its release run r19, and those of
+The figures of release 1.2 are those of its release run r20, and those of
 release 1.1 of run r14, flat through the hierarchy
 with sign-off's SPEF of each level, and the reports of section 1.1 give them
 sink by sink. The specification limits insertion at the slow
@@ -458,13 +458,13 @@ following table.
 =========================================  =======  ===============  ===============  ========
 Figure                                     Release  Slow             Fast             Limit
 =========================================  =======  ===============  ===============  ========
-``core_clk`` skew over every flop and      1.2      0.606 (0.350)    0.276 (0.165)    0.8 ns
+``core_clk`` skew over every flop and      1.2      0.555 (0.305)    0.235 (0.128)    0.8 ns
 SRAM, flat                                 1.1      0.490 (0.279)    0.276 (0.184)
-``core_clk`` skew inside a partition       1.2      0.404 (0.217)    0.173 (0.095)    0.45 ns
+``core_clk`` skew inside a partition       1.2      0.416 (0.232)    0.178 (0.100)    0.45 ns
 (plan budget)                              1.1      0.338 (0.209)    0.140 (0.081)    0.35 ns
-``core_clk`` spread over the partition     1.2      0.166 (0.093)    0.104 (0.069)    0.15 ns
+``core_clk`` spread over the partition     1.2      0.116 (0.049)    0.064 (0.033)    0.15 ns
 pins (plan budget)                         1.1      0.136 (0.071)    0.076 (0.045)
-``rx_clk`` spread over the capture flops   1.2      0.119 (0.091)    0.045 (0.034)    0.5 ns
+``rx_clk`` spread over the capture flops   1.2      0.116 (0.088)    0.044 (0.033)    0.5 ns
                                            1.1      0.112 (0.084)    0.043 (0.033)
 =========================================  =======  ===============  ===============  ========
 
@@ -473,11 +473,11 @@ specification's limit in both releases. Release 1.2's smaller trees take
 0.41 ns more from the partition pin to its latest sink at slow, and the
 derates on that path raise the skew inside a partition, so its budget is
 0.45 ns from release 1.2 on, as section 6 of the specification derives. The
-spread over the partition pins misses its budget by 0.016 ns at slow in
-release 1.2. The router took the spine's leg from its center to its lower
-split around congestion in the west strip, over 1,362 um of wire against
-640 um in r14, so that the partitions below it are clocked later (section
-8). In release 1.0 (run r12) the skew
+spread over the partition pins depends on the spine's routing: in the
+release run r20 the spine's leg from its center to its lower split took 688
+um of wire, but in r18 and r19 the router took it around congestion in the
+west strip (1,488 and 1,362 um, against 640 um in r14), and the spread was
+0.252 and 0.166 ns (section 8). In release 1.0 (run r12) the skew
 inside a partition was 0.393 ns and the spread over the partition pins 0.166
 ns at slow. In run r10, before the clock fixes, the skew was 0.892 ns at
 slow, with the payload macros' read clocks 0.55 ns ahead of the partitions'
@@ -746,15 +746,26 @@ in the following table.
 
    * - Item
      - Reason
-   * - The spread over the partition clock pins is 0.166 ns at slow in
-       release 1.2 (r19) against the plan's 0.15 ns (0.136 ns in r14, 0.252
-       ns in r18).
-     - The global router takes the spine's leg from its center to its lower
-       split around congestion in the west strip (1,362 um of wire in r19
-       against 640 um in r14). Clock nets on Metal5 and TopMetal1, and a
-       wide rule on the spine, failed in global routing (trials r15a,
+   * - Flat hold in shift mode at the fast corner misses by 0.006 ns on
+       three IFFT address inputs of the partitions (``ifft_addr[13]`` to
+       ``u_carrier1/u_ifft_rd/read_addr[3]``, -0.006 ns) in release 1.2
+       (r20); the top's and the partition's own sign-off pass.
+     - The partition's sinks are clocked 0.13 ns later at fast than in
+       release 1.1. The top repairs hold on the partition's timing view,
+       where its own sign-off finds no hold miss (worst +0.071 ns), and flat timing
+       reads them 0.006 ns short. The ECO
+       stage gives such paths delay cells on the strobe outputs only; the
+       IFFT address inputs were not added, since the release's scripts were
+       fixed before the miss was seen.
+   * - The spread over the partition clock pins depends on the spine's
+       routing: 0.116 ns in release 1.2 (r20), but 0.252 and 0.166 ns in runs
+       r18 and r19, against the plan's 0.15 ns.
+     - In r18 and r19 the global router took the spine's leg from its center
+       to its lower split around congestion in the west strip (1,488 and
+       1,362 um of wire, 688 um in r20). Clock nets on Metal5 and TopMetal1,
+       and a wide rule on the spine, failed in global routing (trials r15a,
        r15b). Balancing the legs after routing was not tried.
-   * - The partition's clock power is 6.64 mW (r19) against release 1.2's
+   * - The partition's clock power is 6.64 mW (r20) against release 1.2's
        target of 6.0 mW.
      - About 2.5 mW is in the buffers that balance gated and free branches
        to the skew budget inside a partition; without them (r18) the budget

@@ -652,7 +652,7 @@ their clock paths below the point that they share, so the budget holds the
 nominal spread plus about a tenth of the insertion below the partition pin.
 Release 1.2's tree of small buffers, with a clock gate ahead of 1,648 more
 registers and the buffers that balance the gated and free branches, takes
-2.05 ns from the partition pin to its latest sink at slow, against 1.64 ns
+2.06 ns from the partition pin to its latest sink at slow, against 1.64 ns
 in release 1.1, so the derates alone take about 0.19 ns where they took
 0.13 ns. The budget inside a partition is therefore 0.45 ns, which leaves
 0.26 ns of nominal spread, as release 1.1's tree had (0.21 ns). Together
@@ -733,7 +733,7 @@ than one buffer's delay (0.12 ns at a leaf, 0.15 ns at a branch) gets an
 as possible, and a register still 0.10 ns early gets an ``sg13g2_buf_1`` on
 its clock pin.
 
-The partition's tree in release 1.2 (run r19) is made of the cells in the
+The partition's tree in release 1.2 (run r20) is made of the cells in the
 following table.
 
 =============================================  ====================  =======
@@ -746,9 +746,10 @@ Bank clock pins                                ``sg13g2_buf_16``     4
 Balance after the tree, subtrees               ``sg13g2_buf_4``,     336
                                                ``sg13g2_buf_8``
 Balance after the tree, clock pins             ``sg13g2_buf_1``      993
-Balance on global routes, subtrees             ``sg13g2_buf_4``,     266
+Balance on global routes, subtrees             ``sg13g2_buf_4``,     263
                                                ``sg13g2_buf_8``
-Balance on global routes, clock pins           ``sg13g2_buf_1``      380
+Balance on global routes, clock pins           ``sg13g2_buf_1``      396
+Splits of clock nets over eight loads          ``sg13g2_buf_8``      2
 Clock gates                                    ``sg13g2_slgcp_1``    73
 =============================================  ====================  =======
 
@@ -758,13 +759,13 @@ sign-off's parasitics, are given in the following table, derated at slow and
 fast with the nominal figure in brackets.
 
 =============================================  ===================  ===================
-Figure                                         Release 1.2 (r19)    Release 1.1 (r14)
+Figure                                         Release 1.2 (r20)    Release 1.1 (r14)
 =============================================  ===================  ===================
-Partition pin to latest sink, slow             2.051 (1.953) ns     1.637 (1.560) ns
-Partition pin to latest sink, fast             0.847 (0.806) ns     0.722 (0.688) ns
-Skew inside a partition, slow                  0.404 (0.217) ns     0.338 (0.209) ns
-Skew inside a partition, fast                  0.173 (0.095) ns     0.140 (0.081) ns
-Clock slew at the sinks, typ                   103.7 ps             86.1 ps
+Partition pin to latest sink, slow             2.061 (1.963) ns     1.637 (1.560) ns
+Partition pin to latest sink, fast             0.852 (0.811) ns     0.722 (0.688) ns
+Skew inside a partition, slow                  0.416 (0.232) ns     0.338 (0.209) ns
+Skew inside a partition, fast                  0.178 (0.100) ns     0.140 (0.081) ns
+Clock slew at the sinks, typ                   107.5 ps             86.1 ps
 Clock power, typ, sustained workload           6.64 mW              14.66 mW
 =============================================  ===================  ===================
 
@@ -774,10 +775,10 @@ partition pin. Each leaf drives an ``sg13g2_buf_8`` tap for its payload
 macro's read clock and one for the top's registers. Below the register taps,
 and on the ``rx_clk`` tree and the ring tree, the tree builder uses the
 partition's buffer list with 100 um legs. The top's registers are delayed
-at their tap to the partitions' mean internal arrival, as before. In run r19
+at their tap to the partitions' mean internal arrival, as before. In run r20
 the top's own clock cells are 12 ``sg13g2_buf_16`` (the 11 of the spine and a
-repeater on the ring clock), 233 ``sg13g2_buf_8``, 177 ``sg13g2_buf_4``, six
-``sg13g2_buf_2`` and 18 delay cells, where release 1.1's top had 393
+repeater on the ring clock), 237 ``sg13g2_buf_8``, 174 ``sg13g2_buf_4``, eight
+``sg13g2_buf_2`` and 19 delay cells, where release 1.1's top had 393
 ``sg13g2_buf_16`` on its clock nets after the tree stage.
 
 
@@ -802,12 +803,12 @@ results are given in the following table.
 
 ==========================================  ============  ============  ==============
 Figure, typ, sustained workload             Release 1.1   Release 1.2   Release 1.2
-                                            (r14)         target        (r19)
+                                            (r14)         target        (r20)
 ==========================================  ============  ============  ==============
 Partition power                             33.17 mW      21.0 mW       18.62 mW
 Partition clock power                       14.66 mW      6.0 mW        6.64 mW
-Block power, four partitions and the top    142.68 mW     95 mW         81.74 mW
-Clock power of the top's own cells          6.90 mW       --            4.20 mW
+Block power, four partitions and the top    142.68 mW     95 mW         81.69 mW
+Clock power of the top's own cells          6.90 mW       --            4.14 mW
 ==========================================  ============  ============  ==============
 
 The partition's clock power misses its target. About 2.5 mW of it is in the
