@@ -17,7 +17,11 @@ r14, which passes sign-off with the release bars at both levels, and every
 check of the project's own (section 8). Release 1.0 (run r12) was not signed
 off. Release 1.2 gates the bank write queues and builds the clock trees from
 small buffers, which lowers the power (section 3.3) and moves the clock
-insertion (section 4.2); it is not signed off yet.
+insertion (section 4.2). It is the layout of run r20 and passes sign-off
+with the release bars at both levels; three own items stay open (section
+8). Its hand-off set was made by ``make handoff`` from run r20's build (16
+and 22 files with their checksum lists); the figures of section 1 that name
+run r14 are release 1.1's.
 
 The chip places and routes ``dlfa_top`` alone. The partition's views are
 delivered so that the block can be timed flat through the hierarchy.
@@ -735,10 +739,9 @@ test patterns.
 8. Open items
 =============
 
-Release 1.1 (run r14) passes sign-off with the release bars at both levels.
-Release 1.2 is not signed off yet, and the README gives its state. What the
-runs leave unjudged or unproved, and what was seen but not mended, is given
-in the following table.
+Release 1.2 (run r20) and release 1.1 (run r14) pass sign-off with the
+release bars at both levels. What the runs leave unjudged or unproved, and
+what was seen but not mended, is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -757,6 +760,12 @@ in the following table.
        stage gives such paths delay cells on the strobe outputs only; the
        IFFT address inputs were not added, since the release's scripts were
        fixed before the miss was seen.
+   * - The strict antenna deck finds 20 markers inside the partition's banks
+       in release 1.2 (r20), worst 233.6 at a row address register of bank 1
+       against 200.
+     - The kit's deck and sign-off's antenna check pass. The bank pins'
+       diodes are those of release 1.1, and the routes behind them changed
+       with the new trees.
    * - The spread over the partition clock pins depends on the spine's
        routing: 0.116 ns in release 1.2 (r20), but 0.252 and 0.166 ns in runs
        r18 and r19, against the plan's 0.15 ns.

@@ -334,3 +334,23 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 163,864
      - :doc:`r20_release`
+   * - r20
+     - dlfa_carrier
+     - GDS from a clean checkout (commit 1e74c6c), release sign-off run, SIGNOFF PASS
+     - +0.420
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 480,883
+     - :doc:`r20_release`
+   * - r20
+     - dlfa_top
+     - GDS and ECO, release sign-off run, SIGNOFF PASS
+     - +0.354
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 164,528
+     - :doc:`r20_release`

@@ -130,6 +130,99 @@ specification. The spread over the partition pins, 0.166 ns (0.093
 nominal), follows the spine's routing: ``core_spine_lower`` got 1,362 um of
 wire against 640 um in r14.
 
+r20: commit 1e74c6c
+===================
+
+Run r20 added the split of clock nets over eight loads and built from a
+clean checkout as before. ``make`` took 1 h 51 min and ended with exit 2
+from the own checks below, the partition's
+release run starting once ``make`` had recorded the partition, while the
+top's flow ran. The partition's tree::
+
+    clock nets split by fanout: 2 buffers added
+    tree balance: 336 subtree buffers, 993 single registers, sinks 2.021 to 2.153 ns at the slow corner
+    clock trim: 263 subtree buffers, 396 single registers, sinks 2.161 to 2.298 ns at the slow corner
+
+The partition's release run passed::
+
+    SIGNOFF PASS dlfa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's figures were recorded by ``make`` after that run, so that its
+power counts each partition at 18.62 mW, and its release run on the same
+build passed::
+
+    SIGNOFF PASS dlfa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` then wrote 16 and 22 files from the build, and their
+checksum lists verify.
+
+Its figures are given in the following table beside r14's.
+
+================================================  ===============  ===============
+Figure                                            r20              r14
+================================================  ===============  ===============
+Partition setup slack, slow; hold slack, fast     +0.420; +0.052   +0.600; +0.074
+Partition clock slew at the sinks, typ            107.5 ps         86.1 ps
+Partition ``power_mw``; ``clock_power_mw``        18.62; 6.64 mW   33.17; 14.66 mW
+Partition sequential power                        8.00 mW          14.47 mW
+Partition cell area; utilization (own check)      480,883 um2;     513,152 um2;
+                                                  51.40%           52.99%
+Partition static IR drop, VSS and VDD             0.070%, 0.052%   0.098%
+Top setup slack, slow; hold slack, fast           +0.354; +0.071   +0.497; +0.092
+Block ``power_mw``, four partitions and the top   81.69 mW         142.68 mW
+Top's own ``clock_power_mw``                      4.14 mW          6.90 mW
+================================================  ===============  ===============
+
+The own checks, with ``core_clock`` taken again from commit 96c942e on, whose
+budget inside a partition is 0.45 ns (``make own-core-clock`` from the main
+checkout on r20's build)::
+
+    OWN PASS lane_skew
+    OWN PASS rx_clock
+    OWN PASS core_clock
+    OWN FAIL flat_timing: shift/fast: hold WNS -0.006 ns below 0.000
+    OWN PASS utilization
+    OWN PASS scan_shift
+    OWN PASS reset_reach
+    OWN FAIL antenna: 20 markers break the deck's limit, worst ratio 233.6 (Ant.b_Metal4, limit 200)
+
+The strict antenna deck's markers all lie inside the partition's banks::
+
+       233.60  Ant.b_Metal4     1550.70, 870.73 in dlfa_carrier      u_bank_arb/u_bank1/u_macro/RM_IHPSG13_1P_ROWREG8/RSC_IHPSG13_DFNQMX2IX1
+       200.37  Ant.b_Metal2     903.48, 837.13 in dlfa_carrier       u_bank_arb/u_bank0/u_macro/RM_IHPSG13_1P_COLCTRL2/RSC_IHPSG13_DFNQMX2IX1
+
+r18 had 38 markers (worst 200.8) and r19 18 (worst 233.6) at such places,
+and r14 none. The kit's deck and sign-off's ``antenna`` check pass.
+
+``make``'s own run of ``core_clock`` at commit 1e74c6c, with release 1.1's
+budget of 0.35 ns, failed on the skew inside a partition alone (0.416 ns).
+The ``core_clk`` figures at slow are skew over every sink 0.555 ns (0.305
+nominal), inside a partition 0.416 ns (0.232), over the partition pins
+0.116 ns (0.049), the spine's lower leg routed over 688 um. Flat hold in
+shift mode at fast misses by 0.006 ns on the IFFT address inputs of
+``u_carrier1``::
+
+    hold       -0.006       -0.011      0.000  u_carrier1/u_ifft_rd/read_addr[3]$_DFF_PN0_/D
+         -0.006  ifft_addr[13]                                u_carrier1/u_ifft_rd/read_addr[3]$_DFF_PN0_/D
+         -0.004  ifft_addr[14]                                u_carrier1/u_ifft_rd/read_addr[4]$_DFF_PN0_/D
+         -0.002  ifft_addr[3]                                 u_carrier0/u_ifft_rd/read_addr[3]$_DFF_PN0_/D
+
+The same paths had +0.005 ns in r19 and +0.043 ns was the worst in r14. The
+ECO stage could give these inputs delay cells as it does the strobe
+outputs, but that is a change of a script of the release, so it waits for
+the next build.
+
+.. image:: pictures/r20_carrier_routed.png
+   :width: 60%
+
+.. image:: pictures/r20_carrier_tree.png
+   :width: 45%
+
+The pictures show r20's routed partition from its GDS, and its ``core_clk``
+tree at the slow corner as OpenROAD's clock tree viewer drew it from the
+routed database with placement estimates, which put part of the sinks later
+than the extracted wires do.
+
 Trials on copies
 ================
 

@@ -8,22 +8,29 @@ carriers into symbol banks that the IFFT neighbor reads at four bins per
 cycle. It is built in IHP SG13G2 at 106 MHz as a top level, `dlfa_top`, with
 four hardened partitions, `dlfa_carrier`, and 20 SRAM macros.
 
-![Top level dlfa_top after routing and its ECO stage, run r14](runs/pictures/r14_top_routed.png)
+![Top level dlfa_top after routing and its ECO stage, run r20](runs/pictures/r20_top_routed.png)
 
-**Status: release 1.1 (run r14, built from commit 11201ff, documents up to
-eaf3939) is the signed-off release. Release 1.2 is not signed off yet.**
-Release 1.2 gates the bank write queues by entry and builds both levels'
-clock trees from small buffers. Its first release run (r18, commit 57cb9f1)
-missed the plan's clock budgets, and its second (r19, commit 9932e67)
-failed the partition's sign-off on one pin, the fanout of 16 at the root
-buffer of one gated tree (limit 8); the partition's 29 other checks passed.
-Run r20 builds commit 1e74c6c, which splits such nets, from a clean
-checkout. The figures of release 1.2 below are r19's
-(`runs/r20_release.rst`): partition power 18.62 mW (33.17 mW in release
-1.1), its clock power 6.64 mW against a target of 6.0 mW (missed), setup
-+0.451 ns and hold +0.053 ns.
+**Status: release 1.2 is run r20, signed off at both levels; three of its
+own items are open.** Run r20 built commit 1e74c6c from a clean checkout
+with an empty build folder (`make -j2 signoff` with a recording run of the
+figure checks at each level, `runs/r20_release.rst`). With the release bars
+(`signoff run --release`, same build) the partition ends in SIGNOFF PASS (30
+passed) and the top in SIGNOFF PASS (31 passed), the top judged after
+its figures were recorded with the partitions' power. Release 1.2 gates the
+bank write queues by entry and builds both levels' clock trees from small
+buffers: the partition's power falls from 33.17 to 18.62 mW and the block's
+from 142.68 to 81.69 mW, both within their targets, while the partition's
+clock power, 6.64 mW, misses its target of 6.0 mW. Own checks: lane skew,
+`rx_clk`, `core_clk` (flat skew 0.555 ns against 0.8, inside a partition
+0.416 ns against the re-derived 0.45, over the partition pins 0.116 ns
+against 0.15), utilization (51.40%), channels, scan shift and reset reach
+pass; flat timing misses hold by 0.006 ns in shift mode at fast on three
+IFFT address inputs, and the strict antenna deck finds 20 markers inside the partition's banks (worst ratio 233.6 against 200). These are listed in `signoff/pending`. `make
+handoff` wrote 16 and 22 files with checksum lists from r20's build.
 
-Release 1.1 was signed off as follows. Run r14 built
+Release 1.1 (run r14, built from commit 11201ff, documents up to eaf3939)
+stays buildable from commit eaf3939, whose flow scripts are those of its
+build. Release 1.1 was signed off as follows. Run r14 built
 commit 11201ff from a clean checkout with an empty build folder (`make -j2
 signoff SIGNOFF_FLAGS=--record`). In the same checkout the top's ECO stage
 was then changed twice and run again by content (commits 2218d25 and 361de47,
@@ -38,8 +45,7 @@ derated at slow (0.8 allowed), the skew inside a partition 0.338 ns and the
 spread over the partition pins 0.136 ns (the plan's 0.35 and 0.15 ns), lane
 skew -0.401 ns (±0.6), `rx_clk` insertion 2.975 ns (3.5); flat timing,
 utilization (52.99%), channels, scan shift and reset reach pass, and the
-strict antenna deck finds no marker on the merged top GDS. Release 1.1 stays
-buildable from commit eaf3939, whose flow scripts are those of its build.
+strict antenna deck finds no marker on the merged top GDS.
 
 The top's antenna check now judges the nets across the partition edge: the
 partition's abstract LEF carries the antenna gate and diffusion area of each
@@ -64,7 +70,7 @@ report, a review or a failing test, named in its commit.
 ## Release notes
 
 Release 1.2 (commits 553397c to 1e74c6c, runs r17 to r20) differs from
-release 1.1 as follows. Its figures are those of run r19.
+release 1.1 as follows. Its figures are those of run r20.
 
 - Each of the ten 40-bit entries of a bank write queue has its own clock
   gate, opened by a push to that entry or by `scan_en` (the RTL's first
@@ -77,10 +83,10 @@ release 1.1 as follows. Its figures are those of run r19.
   tree stage on placement estimates and again before routing on global
   routes, by buffers on early subtrees and on single clock pins, and clock
   nets of more than eight loads are split. The partition's clock power falls
-  from 14.66 to 6.64 mW, the top's own from 6.90 to 4.20 mW.
+  from 14.66 to 6.64 mW, the top's own from 6.90 to 4.14 mW.
 - The IFFT neighbor sees a later core clock: the mean arrival at the
-  registers is 3.164 ns at slow and 1.362 ns at fast (2.707 and 1.204 ns in
-  release 1.1), and the latest flop or SRAM 3.516 ns (3.016 ns) derated at
+  registers is 3.101 ns at slow and 1.319 ns at fast (2.707 and 1.204 ns in
+  release 1.1), and the latest flop or SRAM 3.434 ns (3.016 ns) derated at
   slow. Section 4.2 of the integration notes gives every figure beside
   release 1.1's.
 - The skew budget inside a partition is 0.45 ns (0.35 ns before), because
@@ -136,10 +142,10 @@ are given in the following table with their results. Power is sign-off's
 
 | Target | Release 1.1 (r14) | Release 1.2 target | Release 1.2 result | Run |
 |---|---|---|---|---|
-| Partition `power_mw` | 33.17 mW | at most 21.0 mW | 18.62 mW | r19 |
-| Partition `clock_power_mw` | 14.66 mW | at most 6.0 mW | 6.64 mW, missed (r18: 6.35 mW, with the plan's clock budgets missed) | r19 |
-| Top `power_mw`, the block | 142.68 mW | at most 95 mW | 81.74 mW (each partition at 18.62 mW) | r19 top release run |
-| Everything that release 1.1 signs off | SIGNOFF PASS, own checks pass | unchanged | partition: electrical fails on one pin; own `core_clock` fails at slow on the spread over the partition pins (0.166 ns against 0.15) | r19 |
+| Partition `power_mw` | 33.17 mW | at most 21.0 mW | 18.62 mW | r20 |
+| Partition `clock_power_mw` | 14.66 mW | at most 6.0 mW | 6.64 mW, missed (r18: 6.35 mW, with the plan's clock budgets missed) | r20 |
+| Top `power_mw`, the block | 142.68 mW | at most 95 mW | 81.69 mW (each partition at 18.62 mW) | r20 |
+| Everything that release 1.1 signs off | SIGNOFF PASS, own checks pass | unchanged | SIGNOFF PASS at both levels (30 and 31 passed); own checks pass but `flat_timing` (hold -0.006 ns, shift, fast) and `antenna` (20 markers inside the banks, worst 233.6) | r20 |
 
 The rest of this section gives release 1.1's figures.
 The figures are from run r14 (release 1.1) unless the row names another run.
@@ -233,35 +239,46 @@ before building.
 
 ## Open items
 
-`signoff/pending` lists two items of release 1.2, both own: the partition's
-clock power (6.64 mW in r19 against the target of 6.0 mW) and the own check
-`core_clock`, whose spread over the partition pins is 0.166 ns at slow in
-r19 against the plan's 0.15 ns. Release 1.2 is not signed off: r19's
-partition failed `electrical` on one pin, which commit 1e74c6c mends, and
-run r20 builds that commit. What was seen but not mended at its cause:
+`signoff/pending` lists three own items of release 1.2 (run r20), while both
+levels pass sign-off with the release bars:
+
+- The partition's clock power is 6.64 mW against the target of 6.0 mW.
+  About 2.46 mW of it is in the 1,988 buffers that balance the gated and
+  free branches. Three attempts were judged: the tree balanced on placement
+  estimates (r18, 6.35 mW, with the skew budgets missed), balanced again on
+  global routes (r19 and r20, 6.64 mW), and the tree builder's delay chains
+  removed (trial t2, 6.89 mW in the estimate against 6.64). Leaves sized to
+  their load in place of pin buffers were not tried.
+- Flat hold in shift mode at the fast corner misses by 0.006 ns on three
+  IFFT address inputs of the partitions (r19: +0.005 ns on such a path,
+  r14: +0.043 ns worst). The top's ECO stage gives delay cells to the strobe
+  outputs only; the IFFT address inputs can take them the same way, which
+  changes a script of the release, so it waits for the next build.
+- The strict antenna deck finds 20 markers inside the partition's banks
+  (each for four placements): a row address register of bank 1 at 233.6
+  and a column register of bank 0 at 200.4, against 200 (r19: 18 markers,
+  r18: 38, r14: none). The kit's deck and sign-off's antenna check pass.
+  The bank pins' diodes are those of release 1.1; the routes behind them
+  changed with the new trees.
+
+What was seen but not mended at its cause:
 
 - The core spine's equal legs take different routes, so the spread over the
-  partition pins follows the router (0.166 ns in r12, 0.136 ns in r14,
-  0.252 ns in r18, 0.166 ns in r19, against the plan's 0.15). In r18 and
-  r19 the global router took the leg from the center to the lower split
-  around congestion in the west strip (1,488 and 1,362 um of wire, 640 um
-  in r14). Clock nets on Metal5 and TopMetal1, and a wide rule on the
-  spine, both failed in global routing (trials r15a, r15b); balancing the
-  legs after routing was not tried.
-- The partition's clock power misses its target because about 2.5 mW of it
-  is in the 1,975 buffers that balance the gated and free branches. Three
-  attempts were judged: the tree balanced on placement estimates (r18, 6.35
-  mW, with the skew budgets missed), balanced again on global routes (r19,
-  6.64 mW), and the tree builder's delay chains removed (trial t2 of r19,
-  6.89 mW in the estimate against 6.64). Leaves sized to their load in
-  place of pin buffers were not tried.
+  partition pins follows the router: 0.116 ns in r20, but 0.252 ns in r18
+  and 0.166 ns in r19 (0.136 ns in r14), against the plan's 0.15. In r18
+  and r19 the global router took the leg from the center to the lower split
+  around congestion in the west strip (1,488 and 1,362 um of wire; 688 um
+  in r20, 640 um in r14). Clock nets on Metal5 and TopMetal1, and a wide
+  rule on the spine, both failed in global routing (trials r15a, r15b);
+  balancing the legs after routing was not tried.
 - The skew budget inside a partition is re-derived as 0.45 ns for release
-  1.2 (specification, section 6); r19 gives 0.404 ns at slow, which misses
-  release 1.1's 0.35 ns.
-- The partition's tree holds 3,136 clock buffers (1,141 in release 1.1), of
-  them 1,373 `sg13g2_buf_1` on single clock pins, and the balance steps'
-  buffers are placed by their arrival on estimated and globally routed
-  wires, which routing moves.
+  1.2 (specification, section 6); r20 gives 0.416 ns at slow, which misses
+  release 1.1's 0.35 ns. `make`'s own run of `core_clock` in r20 used the
+  old budget and failed on it; the check was taken again with the new one,
+  and the hand-off's `core_clock` report is that of `make`'s run.
+- The partition's tree holds 3,151 clock buffers (1,141 in release 1.1), of
+  them 1,389 `sg13g2_buf_1` on single clock pins, placed by their arrival on
+  estimated and globally routed wires, which routing moves.
 - The top's routing script repairs wires after placing the diodes beside the
   gates that partition outputs drive, which left 43 split nets without a
   diode; the ECO stage adds them (commit 361de47). The script's order is
