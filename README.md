@@ -194,8 +194,8 @@ signed off.
 
 The test command, which CI runs through `.ci/run`, is the following. It
 passed through `.ci/run` in a clean clone with an empty HOME at commit
-96c942e, in 14.7 minutes (and at 57cb9f1 in 12.9 minutes); later commits
-change records and documents only.
+ab8ea11, in 10.5 minutes (and at 96c942e in 14.7 minutes); later commits
+change documents only.
 
     make ci
 
