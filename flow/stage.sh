@@ -139,11 +139,34 @@ if [ -z "$first_changed" ]; then
     exit 0
 fi
 
-# ORFS goes by dates, so the reused stages' results are touched in order.
+# ORFS goes by dates, so the reused stages' results are given dates in
+# order: every file of a stage the same second, one second after the stage
+# before. Synthesis also owns clock_period.txt, which ORFS writes from the
+# SDC ahead of it, and mem.json; left at their old dates in a new checkout,
+# they made ORFS run every stage again.
+now=$(date +%s)
+second=$((now - 10))
 for stage in "${reused[@]}"; do
     number=$(stage_number "$stage")
-    find "$results" -maxdepth 1 -name "${number}_*" -exec touch {} +
-    sleep 1
+    files=()
+    while IFS= read -r -d '' file; do
+        files+=("$file")
+    done < <(find "$results" -maxdepth 1 -name "${number}_*" -print0)
+    if [ "$stage" = synth ]; then
+        for name in mem.json; do
+            if [ -f "$results/$name" ]; then
+                files+=("$results/$name")
+            fi
+        done
+        if [ -f "$results/clock_period.txt" ]; then
+            touch -d "@$second" "$results/clock_period.txt"
+            second=$((second + 1))
+        fi
+    fi
+    if [ ${#files[@]} -gt 0 ]; then
+        touch -d "@$second" "${files[@]}"
+    fi
+    second=$((second + 1))
 done
 
 echo "stage.sh: $level runs from $first_changed to $target"

@@ -1,6 +1,6 @@
 # ============================================================================
-# carrier_route.tcl : antenna diodes at the bank address, control and long
-#                     data pins
+# carrier_route.tcl : antenna diodes at the bank address, control, BIST tie
+#                     and long data pins
 # ============================================================================
 
 # The bank macro's LEF gives its pins no antenna gate area, so the router
@@ -11,12 +11,23 @@
 # address and control input gets a diode beside its pin, which joins the
 # pin's wire before the upper metal does.
 #
-# Data and mask pins are many (64 a bank) and mostly reached over a few tens
-# of um. One of them, a data pin of bank 1 whose net spans about 600 um, left
-# a column register inside the bank at 205.8 against 200 (runs r11c, r12).
-# A data or mask pin whose net spans more than 400 um, where the ratio would
-# be about two thirds of that one, also gets a diode; in r12 three pins did.
-set long_data_um 400.0
+# The BIST address and control inputs are tied low, each by a tie cell of
+# its own, and lead to the same row address registers inside the bank. The
+# strict deck counts no diffusion of 0.16 um2 or less as protection, which
+# takes in the tie cell's output, so the bank's own Metal4 behind such a pin
+# stands unprotected: in run r20 the tie net of A_BIST_ADDR[5] of bank 1,
+# 22 um of Metal2 outside the bank, read 233.6 against 200 (170.1 of it on
+# the bank's Metal4). Those inputs get a diode beside the pin too.
+#
+# Data and mask pins are many (64 a bank), and a data pin's ratio grows with
+# its wire outside the bank, at about 0.9 per um of Metal2: in run r20 a
+# data pin of bank 0 whose net spans 216 um left a column register inside
+# the bank at 200.4 against 200 (199.5 of it on Metal2), and in runs r11c
+# and r12 one spanning about 600 um read 205.8. A data or mask pin whose net
+# spans more than 120 um also gets a diode, which leaves room for the
+# router's detours below the limit; in r20 about 65 pins of the four banks
+# spanned more than that.
+set long_data_um 120.0
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -36,7 +47,7 @@ foreach inst [$block getInsts] {
             set hpwl [expr {([$span xMax] - [$span xMin] + [$span yMax] - [$span yMin]) / double($dbu)}]
             if {$hpwl <= $long_data_um} continue
             puts [format "carrier_route: diode at %s/%s, net spans %.0f um" [$inst getName] $name $hpwl]
-        } elseif {![regexp {^A_(ADDR\[\d+\]|REN|WEN|MEN)$} $name]} {
+        } elseif {![regexp {^A_(ADDR\[\d+\]|REN|WEN|MEN|BIST_ADDR\[\d+\]|BIST_REN|BIST_WEN|BIST_MEN|BIST_EN|BIST_CLK)$} $name]} {
             continue
         }
 
@@ -56,7 +67,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts "carrier_route: $count diodes beside the bank address, control and long data pins"
+puts "carrier_route: $count diodes beside the bank address, control, BIST tie and long data pins"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -39,8 +39,87 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set lib_path $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib_path
+
+# ----------------------------------------------------------------------------
+# Derates on the input constraints
+# ----------------------------------------------------------------------------
+
+# write_timing_model leaves the SDC's timing derates out of the model: the
+# partition's fast view gave ifft_addr[3] the same hold constraint with and
+# without them. The level above derates the model's clock-to-output arcs,
+# which are cell delays, but not its setup and hold constraints, which are
+# checks, so the derates on the clock and data paths inside the block were
+# lost at its inputs. In run r20 the top read hold +0.10 ns at the
+# partition's ifft_addr[3] in shift mode at fast, and flat timing through
+# both netlists -0.006 ns. Each input's setup and hold constraints are moved
+# here by the difference between its worst slack inside the block without
+# and with the derates; the model has no arc from an input to an output, so
+# every path from an input ends at a check inside the block.
+proc input_slacks {delay} {
+    set slacks [dict create]
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+            dict set slacks $name [get_property [lindex $ends 0] slack]
+        }
+    }
+    return $slacks
+}
+
+set derated_setup [input_slacks max]
+set derated_hold  [input_slacks min]
+unset_timing_derate
+set nominal_setup [input_slacks max]
+set nominal_hold  [input_slacks min]
+
+set file [open $lib_path]
+set text [split [read $file] \n]
+close $file
+if {[lsearch -regexp $text {timing_type : combinational}] >= 0} {
+    utl::error FLW 947 "view $lib_path has an arc from an input to an output"
+}
+set patched {}
+set pin ""
+set kind ""
+set moved [dict create setup 0 hold 0]
+set largest [dict create setup 0.0 hold 0.0]
+foreach line $text {
+    if {[regexp {^\s+pin\("([^"]+)"\)} $line -> pin]} {
+        set kind ""
+    } elseif {[regexp {^\s+timing_type : (setup|hold)_(rising|falling);} $line -> kind edge]} {
+        if {![dict exists [set nominal_$kind] $pin] || ![dict exists [set derated_$kind] $pin]} {
+            utl::error FLW 943 "view $lib_path: $kind constraint on $pin, but no path from it"
+        }
+        set shift [expr {[dict get [set nominal_$kind] $pin] - [dict get [set derated_$kind] $pin]}]
+        if {$shift < 0.0} {
+            utl::error FLW 944 "view $lib_path: the derates give $pin more $kind slack ($shift ns)"
+        }
+        dict incr moved $kind
+        if {$shift > [dict get $largest $kind]} {
+            dict set largest $kind $shift
+        }
+    } elseif {$kind ne "" && [string match *values(* $line]} {
+        if {![regexp {^(\s+values\(")([^"]+)("\);\s*)$} $line -> head numbers tail]} {
+            utl::error FLW 946 "view $lib_path: $kind values of $pin not on one line: $line"
+        }
+        set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+        set line "$head[join $values ,]$tail"
+    } elseif {[regexp {^\s+timing_type : } $line]} {
+        set kind ""
+    }
+    lappend patched $line
+}
+if {[dict get $moved hold] == 0 || [dict get $moved setup] == 0} {
+    utl::error FLW 945 "view $lib_path: [dict get $moved setup] setup and [dict get $moved hold] hold constraints moved"
+}
+set file [open $lib_path w]
+puts -nonewline $file [join $patched \n]
+close $file
+puts [format "write_views: derates moved %d setup and %d hold constraints, at most %.4f and %.4f ns" \
+    [dict get $moved setup] [dict get $moved hold] [dict get $largest setup] [dict get $largest hold]]
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
 # ----------------------------------------------------------------------------
