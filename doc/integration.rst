@@ -82,7 +82,22 @@ clock-to-output at each corner and hide hold misses. The constraints are read
 without their driving cells, because the model would count the clock port's
 driving cell into every arc. Clocks are propagated through the built tree
 from a source latency of zero, and each model gives its tree's insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path``. The flow extracts with
+``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+``write_timing_model`` leaves the constraints' timing derates (5% early and
+late) out of the model. A level that reads the model derates its
+clock-to-output arcs, which are cell delays, but not its setup and hold
+constraints, which are checks, so the derates on the clock and data paths
+inside the block would be lost at its inputs. From run r21 on, each input's
+setup and hold constraints are moved by the slack that the derates take
+from its worst path inside the level: the timer finds the worst setup and
+hold slack of each input with the derates and again without them, and adds
+the difference to the constraint's values at every corner. In run r20,
+made without this, the top read hold +0.10 ns at the partition's
+``ifft_addr[3]`` in shift mode at fast, where flat timing through both
+netlists read -0.006 ns; on r20's partition database the step raises the
+fast view's hold constraints by 0.078 to 0.098 ns. A chip that reads these
+views need not derate their checks again. The flow extracts with
 the kit's one set of nominal rules (``LEVEL_nominal.spef``), so the slow and
 fast models carry nominal wires, while ``LEVEL_slow.spef`` and
 ``LEVEL_fast.spef`` are the sign-off extractions at maximum and minimum RC.
@@ -183,8 +198,17 @@ unchecked). The SRAM macros' LEFs still give their pins no gate area. The top
 places an antenna diode beside each partition input and beside each gate that
 a partition output drives, and its ECO stage adds one where the top's wire
 repair split such a net; each level places one beside every address and
-control pin of its SRAM macros, and the partition beside the bank data pins
-whose nets span over 400 um. The own ``antenna`` check runs a stricter form of
+control pin of its SRAM macros, and the partition beside the bank data and
+mask pins whose nets span over 120 um (400 um up to run r20). The strict
+deck below counts a diode only through the metals that join it to the gate,
+so from run r22 on the partition's router keeps Metal4 out of the span in
+front of each bank pin that has a diode, 30 um deep from the bank's edge
+and reaching from the pin to its diode and 3 um past both: such a net
+leaves its pin on Metal2 and Metal3 and meets its diode there. Since run
+r22 the top's ECO stage also counts a net as protected at a gate only where
+one of its diodes lies within 20 um, and puts one beside each gate of a
+partition output net and each top hold buffer on a net of 60 um or more
+that has none so close. The own ``antenna`` check runs a stricter form of
 the kit's antenna deck on the top's merged GDS, in which a driver's diffusion
 counts only through the metal that joins it and never as a diode for the
 whole net. Its figures for this release are in section 8.
@@ -316,8 +340,10 @@ at its edge, so wires that cross a macro take TopMetal1.
 
 In the partition, rows are cut in a halo of 20.16 um in x and 10.08 um in y
 around each bank, and the x halo is the gap between the two bank columns. The
-bank's address and control pins each have a diode in the first rows outside
-the halo.
+bank's address and control pins, and its data and mask pins whose nets
+span over 120 um, each have a diode in the first rows outside the halo.
+During routing, Metal4 is closed in front of the pins with diodes, 30 um
+deep from the bank's edge (from run r22), and opened again after routing.
 
 All halos lie inside the die.
 

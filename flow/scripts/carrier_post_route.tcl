@@ -77,3 +77,36 @@ if {[llength $names]} {
         detailed_route {*}$::all_args
     }
 }
+
+# ----------------------------------------------------------------------------
+# Metal4 opened again in front of the bank pins
+# ----------------------------------------------------------------------------
+
+# carrier_route.tcl closed Metal4 in front of the bank pins with diodes for
+# routing; the routed database keeps no such blockage. Each closed span
+# touches a bank's pin edge; the partition has no other Metal4 obstruction.
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne "Metal4"} continue
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x32_c2_bm_bist"} continue
+        set bank [$inst getBBox]
+        if {[$box xMin] >= [$bank xMin] - 10000 && [$box xMax] <= [$bank xMax] + 10000
+            && ([$box yMax] == [$bank yMin] || [$box yMin] == [$bank yMax])} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        utl::error FLW 949 "a Metal4 obstruction that no bank pin edge explains: [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+}
+if {$removed == 0} {
+    utl::error FLW 949 "no Metal4 span in front of the bank pins to open"
+}
+puts "carrier_post_route: Metal4 opened in $removed spans in front of the bank pins"
