@@ -205,10 +205,11 @@ so from run r22 on the partition's router keeps Metal4 out of the span in
 front of each bank pin that has a diode, 30 um deep from the bank's edge
 and reaching from the pin to its diode and 3 um past both: such a net
 leaves its pin on Metal2 and Metal3 and meets its diode there. Since run
-r22 the top's ECO stage also counts a net as protected at a gate only where
-one of its diodes lies within 20 um, and puts one beside each gate of a
-partition output net and each top hold buffer on a net of 60 um or more
-that has none so close. The own ``antenna`` check runs a stricter form of
+r22 the top's ECO stage counts a partition net as protected only where one
+of its diodes lies within 30 um of the partition input or 20 um of the gate
+that a partition output drives, and adds one where none is so close: the
+top's hold repair, which runs after its routing script has placed the
+diodes, moves the partition input to a new net and leaves the diode behind. The own ``antenna`` check runs a stricter form of
 the kit's antenna deck on the top's merged GDS, in which a driver's diffusion
 counts only through the metal that joins it and never as a diode for the
 whole net. Its figures for this release are in section 8.

@@ -1,6 +1,6 @@
 # ============================================================================
 # top_eco.tcl : slew repair, hold delay on the strobe outputs and diodes
-#               beside gates that the wire and hold repairs split off
+#               where the wire and hold repairs split partition nets
 # ============================================================================
 
 # Flat through the hierarchy, the output budgets of sym_ready and sym_slot
@@ -100,96 +100,78 @@ foreach port $ports {
 puts "eco: [llength $ports] strobe outputs get a hold delay cell"
 
 # ----------------------------------------------------------------------------
-# Antenna diodes beside gates that the wire and hold repairs moved away
+# Antenna diodes where the wire and hold repairs split partition nets
 # ----------------------------------------------------------------------------
 
 # The top's routing script puts a diode beside each gate that a partition
-# output drives, and then the flow splits nets by buffers: the wire repair
-# and, since the top repairs hold only after global route, the hold repair.
-# The stricter antenna deck counts a diode or a driver's diffusion only
-# through the metals that join it to the gate. It found three buffers on the
-# scan links between partitions at ratios up to 224.1 against 200 (run r14),
-# on nets that the wire repair had left without a diode, and a hold buffer of
-# the top near the partition pins sym_frame and sym_ready at 262.0 on
-# Metal3 (run r21), whose net kept its diode beside the old gate. So a net
-# counts as protected at a gate only when one of its diodes lies within
-# 20 um of that gate. Each gate of a partition output net, and the input of
-# each hold buffer on a net that spans 60 um or more (a ratio of 200 needs
-# a single Metal3 run of about 200 um at the smallest gates), gets a diode
-# beside it where none is that close.
+# output drives and at each partition input, and then the flow splits nets
+# by buffers: the wire repair and, since the top repairs hold only after
+# global route, the hold repair. The new buffer takes some of the net's pins
+# and the diode may stay on the other side. The stricter antenna deck counts
+# a diode or a driver's diffusion only through the metals that join it to
+# the gate. It found three buffers on the scan links between partitions at
+# ratios up to 224.1 against 200 (run r14), on nets that the wire repair had
+# left without a diode, and in run r21, where the partition's views raised
+# its input hold constraints and the top added hold buffers, the partition's
+# input hold buffer hold12028 of u_carrier3 read 262.0 on Metal3 behind a
+# pin near sym_frame and sym_ready, with the top's wire to the pin counted
+# in. So a net counts as protected at a gate or a partition input only when
+# one of its diodes lies within 20 um of that gate, or 30 um of that pin
+# (the routing script places it 12 or 14 um outside the partition's edge).
+# Each that has none so close gets one, at the place the routing script
+# would give it.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set near [expr {20 * $dbu}]
-proc gate_unprotected {net load near} {
-    lassign [[$load getInst] getLocation] gx gy
+proc unprotected {net x y near} {
     foreach other [$net getITerms] {
         if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
         lassign [[$other getInst] getLocation] dx dy
-        if {abs($dx - $gx) + abs($dy - $gy) <= $near} {
+        if {abs($dx - $x) + abs($dy - $y) <= $near} {
             return 0
         }
     }
     return 1
 }
-proc net_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            set box [$pin getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-    }
-    if {[llength $xs] < 2} {
-        return 0
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-}
 set output_diodes 0
-set hold_diodes 0
-set diode_gates {}
+set input_diodes 0
+set diode_places {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dlfa_carrier"} continue
+    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            set master [[$load getInst] getMaster]
-            if {[$master getName] eq "sg13g2_antennanp" || [$load isOutputSignal] || [$master isBlock]} continue
-            if {[gate_unprotected $net $load $near]} {
-                lappend diode_gates [list $net $load]
-                incr output_diodes
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {[unprotected $net $x $y [expr {30 * $dbu}]]} {
+                if {[$pin xMin] <= [$box xMin]} {
+                    set x [expr {[$box xMin] - round(14.0 * $dbu)}]
+                } else {
+                    set x [expr {[$box xMax] + round(12.0 * $dbu)}]
+                }
+                lappend diode_places [list $net $x $y]
+                incr input_diodes
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$master getName] eq "sg13g2_antennanp" || [$load isOutputSignal] || [$master isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                if {[unprotected $net $x $y [expr {20 * $dbu}]]} {
+                    lappend diode_places [list $net $x $y]
+                    incr output_diodes
+                }
             }
         }
     }
 }
-foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    foreach load [$inst getITerms] {
-        if {![$load isInputSignal]} continue
-        set net [$load getNet]
-        if {$net eq "NULL"} continue
-        if {[net_span $net] < 60 * $dbu} continue
-        if {[gate_unprotected $net $load $near]} {
-            lappend diode_gates [list $net $load]
-            incr hold_diodes
-        }
-    }
-}
 set count 0
-foreach pair $diode_gates {
-    lassign $pair net load
+foreach place $diode_places {
+    lassign $place net x y
     set cell [odb::dbInst_create $block $diode "antenna_eco_$count"]
     [$cell findITerm A] connect $net
-    $cell setLocation {*}[[$load getInst] getLocation]
+    $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     incr count
     if {[lsearch -exact $touched $net] < 0} {
@@ -197,7 +179,7 @@ foreach pair $diode_gates {
     }
 }
 global_connect
-puts "eco: $output_diodes diodes beside partition output gates and $hold_diodes beside hold buffers, none within 20 um before"
+puts "eco: $input_diodes diodes at partition inputs and $output_diodes beside partition output gates that had none so close"
 
 detailed_placement
 foreach inst $held {
