@@ -786,13 +786,19 @@ what was seen but not mended, is given in the following table.
        reads them 0.006 ns short. The ECO
        stage gives such paths delay cells on the strobe outputs only; the
        IFFT address inputs were not added, since the release's scripts were
-       fixed before the miss was seen.
+       fixed before the miss was seen. Runs r21 and r22 (not releases) move
+       the views' input constraints by the derates' share (section 1.2);
+       r21 read +0.056 ns on these paths.
    * - The strict antenna deck finds 20 markers inside the partition's banks
        in release 1.2 (r20), worst 233.6 at a row address register of bank 1
        against 200.
      - The kit's deck and sign-off's antenna check pass. The bank pins'
        diodes are those of release 1.1, and the routes behind them changed
-       with the new trees.
+       with the new trees. Run r22 (not a release) closed Metal4 in front
+       of the bank pins with diodes and its partition GDS has no marker,
+       but it misses sign-off's slew limit at bank 0's ``A_ADDR[1]`` (0.6147
+       against 0.5952 ns), and its top stopped in global routing, so the
+       top's new ECO diodes are unbuilt.
    * - The spread over the partition clock pins depends on the spine's
        routing: 0.116 ns in release 1.2 (r20), but 0.252 and 0.166 ns in runs
        r18 and r19, against the plan's 0.15 ns.

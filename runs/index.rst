@@ -354,3 +354,33 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 164,528
      - :doc:`r20_release`
+   * - r21
+     - both
+     - GDS and ECO from a clean checkout (commit a2ed51c), recording runs; no release verdict, build lost
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`r21_r22_release`
+   * - r22
+     - dlfa_carrier
+     - GDS from a clean checkout (commit 880df38), release sign-off run, SIGNOFF FAIL (electrical)
+     - +0.430
+     - --
+     - +0.057
+     - 0
+     - --
+     - 483,130
+     - :doc:`r21_r22_release`
+   * - r22
+     - dlfa_top
+     - global route, stopped with congestion after hold repair
+     - --
+     - --
+     - --
+     - GRT-0116
+     - --
+     - --
+     - :doc:`r21_r22_release`

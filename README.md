@@ -28,6 +28,20 @@ pass; flat timing misses hold by 0.006 ns in shift mode at fast on three
 IFFT address inputs, and the strict antenna deck finds 20 markers inside the partition's banks (worst ratio 233.6 against 200). These are listed in `signoff/pending`. `make
 handoff` wrote 16 and 22 files with checksum lists from r20's build.
 
+**After release 1.2 (runs r21 and r22, commits a2ed51c to 880df38; not a
+release).** Two fixes for the open own checks were built, neither to a
+release verdict (`runs/r21_r22_release.rst`). The partition's timing views
+now carry the derates in their input constraints: run r21 read flat hold
++0.056 ns in shift mode at fast (r20: -0.006 ns) and every own check but
+`antenna` passed, with a new strict antenna marker at 262.0 behind a
+partition input. Run r22 closed Metal4 in front of the bank pins with
+diodes while routing, and the strict deck found no marker on its partition
+GDS, but the partition fails sign-off's `electrical` on one bank address
+pin (slew 0.6147 ns, at most 0.5952), and the top's flow stopped in global
+routing with congestion after its hold repair, so the top's new ECO diodes
+are unbuilt. The head of the repository therefore builds a partition that
+does not pass sign-off; release 1.2 is built from commit 1e74c6c.
+
 Release 1.1 (run r14, built from commit 11201ff, documents up to eaf3939)
 stays buildable from commit eaf3939, whose flow scripts are those of its
 build. Release 1.1 was signed off as follows. Run r14 built
@@ -240,7 +254,8 @@ before building.
 ## Open items
 
 `signoff/pending` lists three own items of release 1.2 (run r20), while both
-levels pass sign-off with the release bars:
+levels pass sign-off with the release bars; runs r21 and r22 after it are
+not releases:
 
 - The partition's clock power is 6.64 mW against the target of 6.0 mW.
   About 2.46 mW of it is in the 1,988 buffers that balance the gated and
@@ -250,16 +265,18 @@ levels pass sign-off with the release bars:
   removed (trial t2, 6.89 mW in the estimate against 6.64). Leaves sized to
   their load in place of pin buffers were not tried.
 - Flat hold in shift mode at the fast corner misses by 0.006 ns on three
-  IFFT address inputs of the partitions (r19: +0.005 ns on such a path,
-  r14: +0.043 ns worst). The top's ECO stage gives delay cells to the strobe
-  outputs only; the IFFT address inputs can take them the same way, which
-  changes a script of the release, so it waits for the next build.
-- The strict antenna deck finds 20 markers inside the partition's banks
-  (each for four placements): a row address register of bank 1 at 233.6
-  and a column register of bank 0 at 200.4, against 200 (r19: 18 markers,
-  r18: 38, r14: none). The kit's deck and sign-off's antenna check pass.
-  The bank pins' diodes are those of release 1.1; the routes behind them
-  changed with the new trees.
+  IFFT address inputs of the partitions in release 1.2 (r20). The cause was
+  the timing views, which left the derates out of the input constraints;
+  with them in (commit a2ed51c), run r21 read +0.056 ns, but no release has
+  been built with the fix yet.
+- The strict antenna deck finds 20 markers inside the partition's banks in
+  release 1.2 (r20), worst 233.6 against 200; r21 found 18, worst 262.0
+  behind a partition input whose top diode the hold repair had left on the
+  driver's net. Run r22 found none on its partition GDS, with Metal4 closed
+  in front of the bank pins, but that partition misses sign-off's slew limit
+  at bank 0's `A_ADDR[1]` by 0.020 ns, and the top's diode fix (commit
+  880df38) is unbuilt because the top stopped in global routing with
+  congestion after 378 hold buffers. The congestion map was not read.
 
 What was seen but not mended at its cause:
 
