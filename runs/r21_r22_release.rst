@@ -170,8 +170,10 @@ and the incremental global route then ended in congestion::
 
 The top's stages up to that point and its scripts are those of r21, where
 the same step passed with 411 hold buffers; the partition's views differ
-because its routes did. The congestion map was not read before the session
-ended, so the cause is not known. The top's new ECO diodes were therefore
+because its routes did. The incremental route stopped before it wrote its
+congestion report (``congestion_post_repair_timing.rpt`` is missing), and
+the congestion was not looked at in the GUI before the session ended, so
+its place and cause are not known. The top's new ECO diodes were therefore
 not built, and r22 gives no top figures, no own checks and no release.
 
 .. image:: pictures/r22_carrier_routed.png

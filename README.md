@@ -208,8 +208,8 @@ signed off.
 
 The test command, which CI runs through `.ci/run`, is the following. It
 passed through `.ci/run` in a clean clone with an empty HOME at commit
-ab8ea11, in 10.5 minutes (and at 96c942e in 14.7 minutes); later commits
-change documents only.
+880df38, in about 25 minutes while run r22 used the machine (at ab8ea11
+in 10.5 minutes); later commits change documents only.
 
     make ci
 
