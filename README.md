@@ -208,7 +208,7 @@ signed off.
 
 The test command, which CI runs through `.ci/run`, is the following. It
 passed through `.ci/run` in a clean clone with an empty HOME at commit
-880df38, in about 25 minutes while run r22 used the machine (at ab8ea11
+880df38, in under 22 minutes while run r22 used the machine (at ab8ea11
 in 10.5 minutes); later commits change documents only.
 
     make ci
