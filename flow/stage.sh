@@ -171,6 +171,25 @@ done
 
 echo "stage.sh: $level runs from $first_changed to $target"
 
+# ORFS would keep the results of a changed stage whose dates are newer than
+# those of the stage before: a stage whose hook script or configuration
+# changed, or one left by a run that was stopped, since a run removes the
+# stamps before it starts. The results of the first changed stage and of
+# every stage after it are therefore removed, so that ORFS runs them again.
+removing=0
+for stage in "${stages[@]}"; do
+    if [ "$stage" = "$first_changed" ]; then
+        removing=1
+    fi
+    if [ $removing = 1 ]; then
+        number=$(stage_number "$stage")
+        find "$results" -maxdepth 1 -type f -name "${number}_*" -delete
+        if [ "$stage" = route ]; then
+            rm -f "$results/route.guide"
+        fi
+    fi
+done
+
 # ----------------------------------------------------------------------------
 # Run and stamp
 # ----------------------------------------------------------------------------

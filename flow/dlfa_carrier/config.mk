@@ -117,6 +117,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Antenna diodes at the bank pins, which the banks' LEF gives no gate area
 export PRE_GLOBAL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_route.tcl
 
+# Slew is repaired once more after the stage's hold and antenna repairs,
+# with a margin for the detailed router's detours past the Metal4 spans
+export POST_GLOBAL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_grt_slew.tcl
+
 # Hold at the fast corner is checked once more on extracted parasitics
 export POST_DETAIL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_post_route.tcl
 export DLFA_HOLD_MARGIN      = 0.05
