@@ -1,6 +1,7 @@
 # ============================================================================
-# top_eco.tcl : slew repair, hold delay on the strobe outputs and diodes
-#               where the wire and hold repairs split partition nets
+# top_eco.tcl : spine leg balance, slew repair, hold delay on the strobe
+#               outputs and diodes where the wire and hold repairs split
+#               partition nets
 # ============================================================================
 
 # Flat through the hierarchy, the output budgets of sym_ready and sym_slot
@@ -62,6 +63,156 @@ if {![file isfile $spef]} {
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+# ----------------------------------------------------------------------------
+# Spine legs balanced on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The core spine gives each partition pin the same stages and leg length,
+# but the router takes the legs on different paths, so the spread of the
+# partition pins' arrivals follows the routes: the own check core_clock read
+# 0.166 ns at slow, derated, against the plan's 0.15 ns on a build of commit
+# ca7c6b0, with the late arrivals at the pins 1.288, 1.328, 1.394 and
+# 1.364 ns (carriers 0 to 3). Each leaf buffer (sg13g2_buf_16) drives its
+# partition pin (0.118 pF in the partition's view), its payload macro's
+# branch and the tap of the top's registers nearby, so a smaller leaf delays
+# the whole region alike and leaves the region's own timing as it was. On
+# that build's nominal extraction a sg13g2_buf_8 leaf added 0.047 to 0.058
+# ns at the pin (slew 0.154 to 0.176 ns at slow) and a sg13g2_buf_4 0.179
+# to 0.208 ns. Each leaf takes the size whose late arrival at its partition
+# pin lies nearest the latest pin's, and no more than 0.02 ns after it,
+# with the pin's slew within the clock slew bar of the next section.
+set clock_bar 0.17
+proc late_clock_arrival {pin} {
+    sta::redirect_string_begin
+    set failed [catch {report_arrival -scene slow -digits 4 $pin} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        utl::error FLW 953 "report_arrival at [get_full_name $pin]: $message $text"
+    }
+    if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        utl::error FLW 953 "no core_clk arrival at [get_full_name $pin]: $text"
+    }
+    return $late
+}
+set leg_arrivals {}
+foreach index {0 1 2 3} {
+    lappend leg_arrivals [late_clock_arrival [get_pins u_carrier$index/core_clk]]
+}
+set leg_target [tcl::mathfunc::max {*}$leg_arrivals]
+puts [format "eco: partition pin arrivals %s ns, spread %.4f ns" [join $leg_arrivals " "] \
+    [expr {$leg_target - [tcl::mathfunc::min {*}$leg_arrivals]}]]
+set leg_resized {}
+foreach index {0 1 2 3} {
+    set pin  [get_pins u_carrier$index/core_clk]
+    set leaf [get_cells core_spine_leaf${index}_driver]
+    if {[get_property $leaf ref_name] ne "sg13g2_buf_16"} {
+        utl::error FLW 954 "leaf core_spine_leaf${index}_driver is [get_property $leaf ref_name], not sg13g2_buf_16"
+    }
+    set best sg13g2_buf_16
+    set best_gap [expr {$leg_target - [lindex $leg_arrivals $index]}]
+    foreach size {sg13g2_buf_8 sg13g2_buf_4} {
+        replace_cell $leaf $size
+        set arrival [late_clock_arrival $pin]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$arrival <= $leg_target + 0.02 && $slew <= $clock_bar && abs($leg_target - $arrival) < abs($best_gap)} {
+            set best $size
+            set best_gap [expr {$leg_target - $arrival}]
+        }
+    }
+    replace_cell $leaf $best
+    if {$best ne "sg13g2_buf_16"} {
+        lappend leg_resized [sta::sta_to_db_inst $leaf]
+        puts [format "eco: leaf %d takes %s, arrival %.4f ns" $index $best [late_clock_arrival $pin]]
+    }
+}
+set leg_arrivals {}
+foreach index {0 1 2 3} {
+    lappend leg_arrivals [late_clock_arrival [get_pins u_carrier$index/core_clk]]
+}
+puts [format "eco: partition pin arrivals after %s ns, spread %.4f ns" [join $leg_arrivals " "] \
+    [expr {[tcl::mathfunc::max {*}$leg_arrivals] - [tcl::mathfunc::min {*}$leg_arrivals]}]]
+
+# ----------------------------------------------------------------------------
+# Clock slew at the register clock pins
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the slew at every clock pin to 150 ps at the typical
+# corner, and repair_design leaves clock nets alone. On the same build, the
+# rx_clk tree's branch net clknet_4_12_0_rx_tree_root_regs, a sg13g2_buf_8
+# driving 480 um to three leaf buffers and two registers, gave
+# u_paybuf1/write_data[15] 189.4 ps at typical in sign-off (five pins over),
+# and 0.2297 ns at slow on this stage's nominal extraction, so a slow
+# nominal slew of 0.17 ns here stands for about 140 ps in sign-off. The
+# driver of each net with a register or macro clock pin over 0.17 ns at slow
+# is sized up, as far as sg13g2_buf_16 (in that trial sg13g2_buf_16 took
+# write_data[15] to 0.1804 ns); the pins still over then get a sg13g2_buf_8
+# of their own, placed at their middle.
+proc clock_pins_over {bar} {
+    set over {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max_rise] > $bar || [get_property $pin slew_max_fall] > $bar} {
+            lappend over $pin
+        }
+    }
+    return $over
+}
+proc net_driver {net} {
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            return [get_cells -of_objects $pin]
+        }
+    }
+    return ""
+}
+set clock_resized {}
+set clock_over [clock_pins_over $clock_bar]
+puts "eco: [llength $clock_over] clock pins over $clock_bar ns at slow"
+foreach pin $clock_over {
+    set net [get_nets -of_objects $pin]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        utl::error FLW 955 "clock pin [get_full_name $pin] has no driver on its net"
+    }
+    set master [get_property $driver ref_name]
+    foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        if {![regexp {^sg13g2_buf_(\d+)$} $master -> now] || [lindex [split $size _] end] <= $now} continue
+        if {[get_property $pin slew_max_rise] <= $clock_bar && [get_property $pin slew_max_fall] <= $clock_bar} break
+        replace_cell $driver $size
+        set master $size
+        puts [format "eco: clock driver %s now %s, %s at %.4f ns" [get_full_name $driver] $size \
+            [get_full_name $pin] [get_property $pin slew_max_rise]]
+        set inst [sta::sta_to_db_inst $driver]
+        if {[lsearch -exact $clock_resized $inst] < 0} {
+            lappend clock_resized $inst
+        }
+    }
+}
+set clock_over [clock_pins_over $clock_bar]
+set clock_split {}
+foreach pin $clock_over {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend clock_split $net $pin
+}
+dict for {net pins} $clock_split {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name clock_slew_[llength $clock_resized] -net_name clock_slew_net_[llength $clock_resized]
+    puts "eco: [llength $pins] clock pins of $net get a sg13g2_buf_8 of their own"
+    foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend clock_resized [$iterm getInst]
+        }
+    }
+}
+
 report_check_types -max_slew -max_capacitance -violators
 puts "eco: worst slew slack before repair [format %.4f [sta::max_slew_check_slack]] ns"
 
@@ -75,6 +226,14 @@ dict for {name pins} $after {
     }
 }
 puts "eco: repair_design changed the pins of [llength $touched] nets"
+foreach inst [concat $leg_resized $clock_resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
+            lappend touched $net
+        }
+    }
+}
 
 set ports [concat [lmap bit {0 1 2 3} {string cat "sym_ready\[$bit\]"}] \
                   [lmap bit {0 1 2 3 4 5 6 7} {string cat "sym_slot\[$bit\]"}]]
@@ -181,6 +340,10 @@ foreach place $diode_places {
 global_connect
 puts "eco: $input_diodes diodes at partition inputs and $output_diodes beside partition output gates that had none so close"
 
+# Resized cells may move, since a larger one can overlap its neighbours
+foreach inst [concat $leg_resized $clock_resized] {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
