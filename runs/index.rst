@@ -384,3 +384,23 @@ that the run did not reach the stage that gives the figure.
      - --
      - --
      - :doc:`r21_r22_release`
+   * - r23
+     - dlfa_carrier
+     - GDS (commit ca7c6b0, working checkout, empty build), full sign-off, SIGNOFF PASS
+     - +0.423
+     - --
+     - +0.053
+     - 0
+     - 0
+     - 483,150
+     - :doc:`r23_r24_release`
+   * - r23
+     - dlfa_top
+     - GDS and ECO stage of commit cadc149; sign-off of clocks, electrical, slack, routing, antenna, parasitics pass
+     - +0.464
+     - --
+     - +0.086
+     - 0
+     - 0
+     - 165,860
+     - :doc:`r23_r24_release`

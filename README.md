@@ -28,19 +28,25 @@ pass; flat timing misses hold by 0.006 ns in shift mode at fast on three
 IFFT address inputs, and the strict antenna deck finds 20 markers inside the partition's banks (worst ratio 233.6 against 200). These are listed in `signoff/pending`. `make
 handoff` wrote 16 and 22 files with checksum lists from r20's build.
 
-**After release 1.2 (runs r21 and r22, commits a2ed51c to 880df38; not a
-release).** Two fixes for the open own checks were built, neither to a
-release verdict (`runs/r21_r22_release.rst`). The partition's timing views
-now carry the derates in their input constraints: run r21 read flat hold
-+0.056 ns in shift mode at fast (r20: -0.006 ns) and every own check but
-`antenna` passed, with a new strict antenna marker at 262.0 behind a
-partition input. Run r22 closed Metal4 in front of the bank pins with
-diodes while routing, and the strict deck found no marker on its partition
-GDS, but the partition fails sign-off's `electrical` on one bank address
-pin (slew 0.6147 ns, at most 0.5952), and the top's flow stopped in global
-routing with congestion after its hold repair, so the top's new ECO diodes
-are unbuilt. The head of the repository therefore builds a partition that
-does not pass sign-off; release 1.2 is built from commit 1e74c6c.
+**After release 1.2 (runs r21 to r24, commits a2ed51c to cadc149).** Run
+r21 (commit a2ed51c) put the derates into the partition's timing views and
+read flat hold +0.056 ns in shift mode at fast (r20: -0.006 ns); run r22
+(commit 880df38) closed Metal4 in front of the bank pins with diodes, which
+cleared the partition's strict antenna markers but left bank 0's
+`A_ADDR[1]` over its slew limit, and its top stopped in global routing
+(`runs/r21_r22_release.rst`). Commit ca7c6b0 sizes up the drivers of bank
+inputs on the final global routes, and commit cadc149 balances the core
+spine's leaves and sizes up clock drivers in the top's ECO stage
+(`runs/r23_r24_release.rst`). On run r23, a build of ca7c6b0 with
+cadc149's ECO stage run again on its routed top, the partition passed
+sign-off (SIGNOFF PASS, 30 passed, default bars), the top passed every
+sign-off check that was run on the ECO result (clocks, electrical, slack,
+routing, antenna, parasitics), and every own check passed: flat hold
++0.063 ns at fast, no strict antenna marker on the merged top GDS, spread
+over the partition pins 0.095 ns. r23 is not a release: its top was not
+signed off as a whole after the ECO change. Run r24 builds commit cadc149
+from a clean checkout as the candidate for release 1.2; its verdicts are
+given in its record.
 
 Release 1.1 (run r14, built from commit 11201ff, documents up to eaf3939)
 stays buildable from commit eaf3939, whose flow scripts are those of its
@@ -254,8 +260,8 @@ before building.
 ## Open items
 
 `signoff/pending` lists three own items of release 1.2 (run r20), while both
-levels pass sign-off with the release bars; runs r21 and r22 after it are
-not releases:
+levels pass sign-off with the release bars; runs r21 to r24 after it are
+described above:
 
 - The partition's clock power is 6.64 mW against the target of 6.0 mW.
   About 2.46 mW of it is in the 1,988 buffers that balance the gated and
@@ -267,27 +273,30 @@ not releases:
 - Flat hold in shift mode at the fast corner misses by 0.006 ns on three
   IFFT address inputs of the partitions in release 1.2 (r20). The cause was
   the timing views, which left the derates out of the input constraints;
-  with them in (commit a2ed51c), run r21 read +0.056 ns, but no release has
-  been built with the fix yet.
+  with them in (commit a2ed51c), r21 read +0.056 ns and r23 +0.063 ns.
 - The strict antenna deck finds 20 markers inside the partition's banks in
   release 1.2 (r20), worst 233.6 against 200; r21 found 18, worst 262.0
   behind a partition input whose top diode the hold repair had left on the
-  driver's net. Run r22 found none on its partition GDS, with Metal4 closed
-  in front of the bank pins, but that partition misses sign-off's slew limit
-  at bank 0's `A_ADDR[1]` by 0.020 ns, and the top's diode fix (commit
-  880df38) is unbuilt because the top stopped in global routing with
-  congestion after 378 hold buffers. The congestion map was not read.
+  driver's net. With Metal4 closed in front of the bank pins (commit
+  c54c364), the bank drivers sized on global routes (ca7c6b0) and the ECO
+  stage's diodes at partition inputs (880df38), r23 found no marker on the
+  merged top GDS.
+- Run r22's top stopped in global routing with congestion after 378 hold
+  buffers (`GRT-0116`); its database was lost before the congestion was
+  read, and r23, with another partition, placed 89 hold buffers there and
+  routed. The cause is not known.
 
 What was seen but not mended at its cause:
 
 - The core spine's equal legs take different routes, so the spread over the
-  partition pins follows the router: 0.116 ns in r20, but 0.252 ns in r18
-  and 0.166 ns in r19 (0.136 ns in r14), against the plan's 0.15. In r18
+  partition pins follows the router: 0.116 ns in r20, but 0.252 ns in r18,
+  0.166 ns in r19 and r23 (0.136 ns in r14), against the plan's 0.15. In r18
   and r19 the global router took the leg from the center to the lower split
-  around congestion in the west strip (1,488 and 1,362 um of wire; 688 um
-  in r20, 640 um in r14). Clock nets on Metal5 and TopMetal1, and a wide
-  rule on the spine, both failed in global routing (trials r15a, r15b);
-  balancing the legs after routing was not tried.
+  around congestion in the west strip. Clock nets on Metal5 and TopMetal1,
+  and a wide rule on the spine, both failed in global routing (trials r15a,
+  r15b). Since commit cadc149 the ECO stage balances the legs after routing
+  by the size of each leaf buffer (r23: 0.166 to 0.095 ns derated), which
+  mends the spread but not the unequal routes.
 - The skew budget inside a partition is re-derived as 0.45 ns for release
   1.2 (specification, section 6); r20 gives 0.416 ns at slow, which misses
   release 1.1's 0.35 ns. `make`'s own run of `core_clock` in r20 used the
