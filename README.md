@@ -214,8 +214,8 @@ signed off.
 
 The test command, which CI runs through `.ci/run`, is the following. It
 passed through `.ci/run` in a clean clone with an empty HOME at commit
-880df38, in under 22 minutes while run r22 used the machine (at ab8ea11
-in 10.5 minutes); later commits change documents only.
+cadc149, in 12 minutes while run r24 used the machine; later commits change
+documents only.
 
     make ci
 
