@@ -17,11 +17,12 @@ r14, which passes sign-off with the release bars at both levels, and every
 check of the project's own (section 8). Release 1.0 (run r12) was not signed
 off. Release 1.2 gates the bank write queues and builds the clock trees from
 small buffers, which lowers the power (section 3.3) and moves the clock
-insertion (section 4.2). It is the layout of run r20 and passes sign-off
-with the release bars at both levels; three own items stay open (section
-8). Its hand-off set was made by ``make handoff`` from run r20's build (16
-and 22 files with their checksum lists); the figures of section 1 that name
-run r14 are release 1.1's.
+insertion (section 4.2). It is the layout of run r24 (commit cadc149),
+which passes sign-off with the release bars at both levels and every check
+of the project's own; its partition clock power misses its target (section
+8). Its first build, run r20, passed sign-off but missed two own checks.
+Its hand-off set was made by ``make handoff`` from run r24's build; the
+figures of section 1 that name run r14 are release 1.1's.
 
 The chip places and routes ``dlfa_top`` alone. The partition's views are
 delivered so that the block can be timed flat through the hierarchy.
@@ -204,8 +205,11 @@ deck below counts a diode only through the metals that join it to the gate,
 so from run r22 on the partition's router keeps Metal4 out of the span in
 front of each bank pin that has a diode, 30 um deep from the bank's edge
 and reaching from the pin to its diode and 3 um past both: such a net
-leaves its pin on Metal2 and Metal3 and meets its diode there. Since run
-r22 the top's ECO stage counts a partition net as protected only where one
+leaves its pin on Metal2 and Metal3 and meets its diode there; from run
+r23 on, the driver of each bank input whose slew on the final global routes
+is over 80% of the bank's limit is sized up, since those detours raised
+bank 0's address slew over its limit in r22. Since run r22 the top's ECO
+stage counts a partition net as protected only where one
 of its diodes lies within 30 um of the partition input or 20 um of the gate
 that a partition output drives, and adds one where none is so close: the
 top's hold repair, which runs after its routing script has placed the
@@ -402,13 +406,13 @@ in the following table.
 
 =========================================  ============  ============  ======
 Figure                                     Release 1.2   Release 1.1   Limit
-                                           (r20)         (r14)
+                                           (r24)         (r14)
 =========================================  ============  ============  ======
-Static IR drop, ``dlfa_carrier``           0.070%        0.098%        1.5%
-Static IR drop, ``dlfa_top`` (estimate)    0.136%        0.171%        1.5%
-Power, ``dlfa_carrier``                    18.62 mW      33.17 mW      --
-Clock power, ``dlfa_carrier``              6.64 mW       14.66 mW      --
-Power, ``dlfa_top`` with four partitions   81.69 mW      142.68 mW     --
+Static IR drop, ``dlfa_carrier``           0.071%        0.098%        1.5%
+Static IR drop, ``dlfa_top`` (estimate)    0.133%        0.171%        1.5%
+Power, ``dlfa_carrier``                    18.76 mW      33.17 mW      --
+Clock power, ``dlfa_carrier``              6.78 mW       14.66 mW      --
+Power, ``dlfa_top`` with four partitions   82.26 mW      142.68 mW     --
 (estimate)
 =========================================  ============  ============  ======
 
@@ -464,19 +468,19 @@ lanes' ten capture flops. The figures in ns are given in the following table.
 =============================================  =======  ===============  ===============  ===============  ===============
 Clock and sinks                                Release  Slow, derated    Slow, nominal    Fast, derated    Fast, nominal
 =============================================  =======  ===============  ===============  ===============  ===============
-``core_clk``, every register, mean midway      1.2      --               3.101            --               1.319
+``core_clk``, every register, mean midway      1.2      --               3.137            --               1.323
 between early and late                         1.1      --               2.707            --               1.204
-``core_clk``, partition clock pins, latest     1.2      1.380            1.314            0.611            0.581
+``core_clk``, partition clock pins, latest     1.2      1.379            1.314            0.620            0.591
                                                1.1      1.379            1.314            0.616            0.587
-``core_clk``, every flop and SRAM, latest      1.2      3.434            3.270            1.458            1.388
+``core_clk``, every flop and SRAM, latest      1.2      3.435            3.271            1.468            1.398
                                                1.1      3.016            2.873            1.335            1.271
-``rx_clk``, lane capture flops, earliest       1.2      0.527 to 0.675   --               0.204 to 0.260   --
+``rx_clk``, lane capture flops, earliest       1.2      0.511 to 0.662   --               0.199 to 0.256   --
 early to latest late                           1.1      0.504 to 0.645   --               0.197 to 0.251   --
-``rx_clk``, every sink, latest                 1.2      3.294            3.137            1.400            1.333
+``rx_clk``, every sink, latest                 1.2      3.322            3.164            1.439            1.371
                                                1.1      2.975            2.833            1.382            1.317
 =============================================  =======  ===============  ===============  ===============  ===============
 
-The figures of release 1.2 are those of its release run r20, and those of
+The figures of release 1.2 are those of its release run r24, and those of
 release 1.1 of run r14, flat through the hierarchy
 with sign-off's SPEF of each level, and the reports of section 1.1 give them
 sink by sink. The specification limits insertion at the slow
@@ -489,13 +493,13 @@ following table.
 =========================================  =======  ===============  ===============  ========
 Figure                                     Release  Slow             Fast             Limit
 =========================================  =======  ===============  ===============  ========
-``core_clk`` skew over every flop and      1.2      0.555 (0.305)    0.235 (0.128)    0.8 ns
+``core_clk`` skew over every flop and      1.2      0.505 (0.253)    0.245 (0.138)    0.8 ns
 SRAM, flat                                 1.1      0.490 (0.279)    0.276 (0.184)
-``core_clk`` skew inside a partition       1.2      0.416 (0.232)    0.178 (0.100)    0.45 ns
+``core_clk`` skew inside a partition       1.2      0.389 (0.201)    0.171 (0.091)    0.45 ns
 (plan budget)                              1.1      0.338 (0.209)    0.140 (0.081)    0.35 ns
-``core_clk`` spread over the partition     1.2      0.116 (0.049)    0.064 (0.033)    0.15 ns
+``core_clk`` spread over the partition     1.2      0.101 (0.034)    0.091 (0.061)    0.15 ns
 pins (plan budget)                         1.1      0.136 (0.071)    0.076 (0.045)
-``rx_clk`` spread over the capture flops   1.2      0.116 (0.088)    0.044 (0.033)    0.5 ns
+``rx_clk`` spread over the capture flops   1.2      0.120 (0.092)    0.046 (0.035)    0.5 ns
                                            1.1      0.112 (0.084)    0.043 (0.033)
 =========================================  =======  ===============  ===============  ========
 
@@ -504,11 +508,15 @@ specification's limit in both releases. Release 1.2's smaller trees take
 0.41 ns more from the partition pin to its latest sink at slow, and the
 derates on that path raise the skew inside a partition, so its budget is
 0.45 ns from release 1.2 on, as section 6 of the specification derives. The
-spread over the partition pins depends on the spine's routing: in the
-release run r20 the spine's leg from its center to its lower split took 688
-um of wire, but in r18 and r19 the router took it around congestion in the
-west strip (1,488 and 1,362 um, against 640 um in r14), and the spread was
-0.252 and 0.166 ns (section 8). In release 1.0 (run r12) the skew
+spread over the partition pins depends on the spine's routing: in run
+r20 the spine's leg from its center to its lower split took 688 um of wire,
+but in r18 and r19 the router took it around congestion in the west strip
+(1,488 and 1,362 um, against 640 um in r14), and the spread was 0.252 and
+0.166 ns. From release 1.2's run r24 the top's ECO stage sizes each spine
+leaf buffer so that the partition pins' arrivals meet on its extraction:
+``u_carrier0`` and ``u_carrier1`` have ``sg13g2_buf_8`` leaves, and the
+spread is 0.101 ns, where r23 read 0.166 ns on the same routes before that
+step (section 8). In release 1.0 (run r12) the skew
 inside a partition was 0.393 ns and the spread over the partition pins 0.166
 ns at slow. In run r10, before the clock fixes, the skew was 0.892 ns at
 slow, with the payload macros' read clocks 0.55 ns ahead of the partitions'
@@ -766,9 +774,10 @@ test patterns.
 8. Open items
 =============
 
-Release 1.2 (run r20) and release 1.1 (run r14) pass sign-off with the
-release bars at both levels. What the runs leave unjudged or unproved, and
-what was seen but not mended, is given in the following table.
+Release 1.2 (run r24) and release 1.1 (run r14) pass sign-off with the
+release bars at both levels, and every own check. What the runs leave
+unjudged or unproved, and what was seen but not mended, is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -776,39 +785,27 @@ what was seen but not mended, is given in the following table.
 
    * - Item
      - Reason
-   * - Flat hold in shift mode at the fast corner misses by 0.006 ns on
-       three IFFT address inputs of the partitions (``ifft_addr[13]`` to
-       ``u_carrier1/u_ifft_rd/read_addr[3]``, -0.006 ns) in release 1.2
-       (r20); the top's and the partition's own sign-off pass.
-     - The partition's sinks are clocked 0.13 ns later at fast than in
-       release 1.1. The top repairs hold on the partition's timing view,
-       where its own sign-off finds no hold miss (worst +0.071 ns), and flat timing
-       reads them 0.006 ns short. The ECO
-       stage gives such paths delay cells on the strobe outputs only; the
-       IFFT address inputs were not added, since the release's scripts were
-       fixed before the miss was seen. Runs r21 and r22 (not releases) move
-       the views' input constraints by the derates' share (section 1.2);
-       r21 read +0.056 ns on these paths.
-   * - The strict antenna deck finds 20 markers inside the partition's banks
-       in release 1.2 (r20), worst 233.6 at a row address register of bank 1
-       against 200.
-     - The kit's deck and sign-off's antenna check pass. The bank pins'
-       diodes are those of release 1.1, and the routes behind them changed
-       with the new trees. Run r22 (not a release) closed Metal4 in front
-       of the bank pins with diodes and its partition GDS has no marker,
-       but it misses sign-off's slew limit at bank 0's ``A_ADDR[1]`` (0.6147
-       against 0.5952 ns), and its top stopped in global routing, so the
-       top's new ECO diodes are unbuilt.
+   * - Release 1.2's first build (r20) missed flat hold in shift mode at the
+       fast corner by 0.006 ns on three IFFT address inputs of the
+       partitions, and the strict antenna deck found 20 markers inside the
+       partition's banks (worst 233.6 against 200).
+     - Mended in r24: the views carry the derates in their input
+       constraints (section 1.2; worst flat hold +0.053 ns at fast), and the
+       bank pins' routes and the top's ECO diodes were changed (section 1.3);
+       the strict deck finds no marker on the merged top GDS. The chip should
+       take r24's hand-off set, not r20's.
    * - The spread over the partition clock pins depends on the spine's
-       routing: 0.116 ns in release 1.2 (r20), but 0.252 and 0.166 ns in runs
-       r18 and r19, against the plan's 0.15 ns.
+       routing: 0.116 ns in r20, 0.252 and 0.166 ns in runs r18 and r19, and
+       0.166 ns in r23 before the ECO stage balanced the leaves, against the
+       plan's 0.15 ns.
      - In r18 and r19 the global router took the spine's leg from its center
        to its lower split around congestion in the west strip (1,488 and
        1,362 um of wire, 688 um in r20). Clock nets on Metal5 and TopMetal1,
        and a wide rule on the spine, failed in global routing (trials r15a,
-       r15b). Balancing the legs after routing was not tried.
-   * - The partition's clock power is 6.64 mW (r20) against release 1.2's
-       target of 6.0 mW.
+       r15b). From r24 the ECO stage sizes the leaves to the routes (0.101
+       ns); the routes themselves stay unequal.
+   * - The partition's clock power is 6.78 mW (r24; 6.64 mW in r20) against
+       release 1.2's target of 6.0 mW.
      - About 2.5 mW is in the buffers that balance gated and free branches
        to the skew budget inside a partition; without them (r18) the budget
        was missed.

@@ -759,14 +759,14 @@ sign-off's parasitics, are given in the following table, derated at slow and
 fast with the nominal figure in brackets.
 
 =============================================  ===================  ===================
-Figure                                         Release 1.2 (r20)    Release 1.1 (r14)
+Figure                                         Release 1.2 (r24)    Release 1.1 (r14)
 =============================================  ===================  ===================
-Partition pin to latest sink, slow             2.061 (1.963) ns     1.637 (1.560) ns
-Partition pin to latest sink, fast             0.852 (0.811) ns     0.722 (0.688) ns
-Skew inside a partition, slow                  0.416 (0.232) ns     0.338 (0.209) ns
-Skew inside a partition, fast                  0.178 (0.100) ns     0.140 (0.081) ns
-Clock slew at the sinks, typ                   107.5 ps             86.1 ps
-Clock power, typ, sustained workload           6.64 mW              14.66 mW
+Partition pin to latest sink, slow             2.069 (1.970) ns     1.637 (1.560) ns
+Partition pin to latest sink, fast             0.862 (0.821) ns     0.722 (0.688) ns
+Skew inside a partition, slow                  0.389 (0.201) ns     0.338 (0.209) ns
+Skew inside a partition, fast                  0.171 (0.091) ns     0.140 (0.081) ns
+Clock slew at the sinks, typ                   106.4 ps             86.1 ps
+Clock power, typ, sustained workload           6.78 mW              14.66 mW
 =============================================  ===================  ===================
 
 The top's ``core_clk`` spine keeps ``sg13g2_buf_16`` at its root, its
@@ -775,7 +775,16 @@ partition pin. Each leaf drives an ``sg13g2_buf_8`` tap for its payload
 macro's read clock and one for the top's registers. Below the register taps,
 and on the ``rx_clk`` tree and the ring tree, the tree builder uses the
 partition's buffer list with 100 um legs. The top's registers are delayed
-at their tap to the partitions' mean internal arrival, as before. In run r20
+at their tap to the partitions' mean internal arrival, as before. From
+release 1.2's run r24 the top's ECO stage sizes each leaf on the routed
+top's extraction so that the four partition pins' arrivals meet: a smaller
+leaf delays its partition, payload macro and register tap alike, and in r24
+the leaves of ``u_carrier0`` and ``u_carrier1`` are ``sg13g2_buf_8`` (spread
+over the partition pins 0.101 ns derated at slow, against the 0.15 ns
+budget). The same stage sizes up the driver of any clock net whose register
+pins exceed 0.17 ns of slew at slow on that extraction, or gives those
+pins a buffer of their own (in r24 two drivers became ``sg13g2_buf_16`` and
+one register of ``u_paybuf1`` got an ``sg13g2_buf_8``). In run r20
 the top's own clock cells are 12 ``sg13g2_buf_16`` (the 11 of the spine and a
 repeater on the ring clock), 237 ``sg13g2_buf_8``, 174 ``sg13g2_buf_4``, eight
 ``sg13g2_buf_2`` and 19 delay cells, where release 1.1's top had 393
@@ -803,12 +812,12 @@ results are given in the following table.
 
 ==========================================  ============  ============  ==============
 Figure, typ, sustained workload             Release 1.1   Release 1.2   Release 1.2
-                                            (r14)         target        (r20)
+                                            (r14)         target        (r24)
 ==========================================  ============  ============  ==============
-Partition power                             33.17 mW      21.0 mW       18.62 mW
-Partition clock power                       14.66 mW      6.0 mW        6.64 mW
-Block power, four partitions and the top    142.68 mW     95 mW         81.69 mW
-Clock power of the top's own cells          6.90 mW       --            4.14 mW
+Partition power                             33.17 mW      21.0 mW       18.76 mW
+Partition clock power                       14.66 mW      6.0 mW        6.78 mW
+Block power, four partitions and the top    142.68 mW     95 mW         82.26 mW
+Clock power of the top's own cells          6.90 mW       --            4.13 mW
 ==========================================  ============  ============  ==============
 
 The partition's clock power misses its target. About 2.5 mW of it is in the

@@ -401,6 +401,26 @@ that the run did not reach the stage that gives the figure.
      - --
      - +0.086
      - 0
+     - --
+     - --
+     - :doc:`r23_r24_release`
+   * - r24
+     - dlfa_carrier
+     - GDS from a clean checkout (commit cadc149), release sign-off, SIGNOFF PASS (release 1.2)
+     - +0.423
+     - 0.00
+     - +0.053
      - 0
-     - 165,860
+     - 0
+     - 483,148
+     - :doc:`r23_r24_release`
+   * - r24
+     - dlfa_top
+     - GDS and ECO stage from a clean checkout (commit cadc149), release sign-off, SIGNOFF PASS (release 1.2)
+     - +0.464
+     - 0.00
+     - +0.086
+     - 0
+     - 0
+     - 165,880
      - :doc:`r23_r24_release`

@@ -129,14 +129,16 @@ Run again on r23's routed top::
     eco: 1 clock pins of clknet_4_12_0_rx_tree_root_regs get a sg13g2_buf_8 of their own
 
 Sign-off of that ECO result (``--only clocks,electrical,slack,routing,
-antenna,parasitics``) passed all six (setup +0.464 ns, hold +0.086 ns), and
-the own checks ``core_clock`` (spread over the partitions 0.095 ns derated,
-0.032 ns nominal; skew over every sink 0.478 ns), ``flat_timing`` (worst
-hold +0.063 ns at fast, worst setup +0.679 ns in shift mode at slow),
-``lane_skew`` and ``rx_clock`` (insertion 3.206 ns derated against 3.5)
-passed. The first form of the step stopped in ``detailed_placement``
-(``DPL-0033``), since the resized cells were still locked; they are now
-free to move.
+antenna,parasitics``) passed all six (setup +0.464 ns, hold +0.086 ns). The
+own checks ``core_clock`` (spread over the partitions 0.095 ns derated),
+``flat_timing`` (worst hold +0.063 ns at fast), ``lane_skew`` and
+``rx_clock`` (insertion 3.206 ns) then passed as well, but they read the
+top's sign-off SPEF, and that was still the one of the top before the ECO
+change (the partial run wrote its parasitics to a folder of its own), so
+these figures mix the new netlist with the old parasitics; r24's own
+checks below are the valid ones. The first form of the step stopped in
+``detailed_placement`` (``DPL-0033``), since the resized cells were still
+locked; they are now free to move.
 
 .. image:: pictures/r23_carrier_routed.png
    :width: 60%
@@ -147,6 +149,57 @@ partition from the same scripts.
 Release build r24
 =================
 
-Run r24 started from a clean checkout of commit cadc149 with an empty build
-folder. Its results are added here when its sign-off runs end; until then
-it gives no figure.
+Run r24 built commit cadc149 from a clean checkout with an empty build
+folder. Its partition came out as r23's to the last digit (setup
++0.423229 ns, hold +0.052966 ns, power 18.7642 mW), and its routed top
+picture equals that of r23's top after the ECO change. The recording run
+wrote ``runs/signoff.csv``; the release runs then judged the same build::
+
+    SIGNOFF PASS dlfa_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_symbol_cycles=1261 synth_cells=4490 die_area_um2=1.3229e+07 core_area_um2=1.3097e+07 cell_area_um2=1.6588e+05 wire_length_um=1.4087e+06 power_mw=82.264 period_ns=9.434 setup_slack_ns=0.46404 hold_slack_ns=0.085596 timed_endpoints=7900 exceptions=16 excepted_endpoints=2294 max_delays_ns=79.434
+    SIGNOFF PASS dlfa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's release run was started by hand on the build once ``make`` had
+written the top's figures, while ``make``'s own checks were still running,
+and ``make handoff`` after it. The ECO stage gave::
+
+    eco: partition pin arrivals 1.2431 1.2794 1.3363 1.3151 ns, spread 0.0932 ns
+    eco: leaf 0 takes sg13g2_buf_8, arrival 1.2964 ns
+    eco: leaf 1 takes sg13g2_buf_8, arrival 1.3234 ns
+    eco: partition pin arrivals after 1.2936 1.3234 1.3363 1.3151 ns, spread 0.0427 ns
+    eco: 6 clock pins over 0.17 ns at slow
+    eco: 1 clock pins of clknet_4_12_0_rx_tree_root_regs get a sg13g2_buf_8 of their own
+    eco: 3 diodes at partition inputs and 30 beside partition output gates that had none so close
+
+Figures of r24 (sign-off ``power``, ``ir`` and the own checks' logs):
+
+=============================================  ==================  ==================
+Figure                                         r24                 r20
+=============================================  ==================  ==================
+Partition power, clock power                   18.76, 6.78 mW      18.62, 6.64 mW
+Block power (each partition at its own run)    82.26 mW            81.69 mW
+Partition setup, hold (level sign-off)         +0.423, +0.053 ns   +0.420, +0.052 ns
+Top setup, hold (level sign-off)               +0.464, +0.086 ns   +0.354, +0.071 ns
+Static IR drop, partition and top              0.071%, 0.133%      0.070%, 0.136%
+Utilization, partition                         51.51%              51.40%
+``core_clk`` skew, flat, slow (nominal)        0.505 (0.253)       0.555 (0.305)
+Skew inside a partition, slow                  0.389 (0.201)       0.416 (0.232)
+Spread over the partition pins, slow           0.101 (0.034)       0.116 (0.049)
+``core_clk`` insertion, slow                   3.435 (3.271)       3.434 (3.270)
+``rx_clk`` insertion, slow                     3.322 (3.164)       3.294 (3.137)
+Lane skew, worst, slow                         -0.412 ns           --
+Flat timing, worst setup (shift, slow)         +0.552 ns           --
+Flat timing, worst hold at fast                +0.053 ns (func)    -0.006 ns (shift)
+Strict antenna deck, merged top GDS            no marker           20 markers
+=============================================  ==================  ==================
+
+The worst flat hold is at ``u_carrier0/u_bank_arb/u_bank0/u_macro/A_DIN[6]``
+in functional mode and at a write queue entry's scan input inside
+``u_carrier0`` in shift mode (+0.065 ns). ``make handoff`` wrote 16 files for the partition and 22 for the top, each
+set with its checksum list, and its view checks passed.
+
+.. image:: pictures/r24_top_routed.png
+   :width: 40%
+
+The picture shows r24's top after its ECO stage, from its merged GDS.

@@ -8,45 +8,41 @@ carriers into symbol banks that the IFFT neighbor reads at four bins per
 cycle. It is built in IHP SG13G2 at 106 MHz as a top level, `dlfa_top`, with
 four hardened partitions, `dlfa_carrier`, and 20 SRAM macros.
 
-![Top level dlfa_top after routing and its ECO stage, run r20](runs/pictures/r20_top_routed.png)
+![Top level dlfa_top after routing and its ECO stage, run r24](runs/pictures/r24_top_routed.png)
 
-**Status: release 1.2 is run r20, signed off at both levels; three of its
-own items are open.** Run r20 built commit 1e74c6c from a clean checkout
-with an empty build folder (`make -j2 signoff` with a recording run of the
-figure checks at each level, `runs/r20_release.rst`). With the release bars
-(`signoff run --release`, same build) the partition ends in SIGNOFF PASS (30
-passed) and the top in SIGNOFF PASS (31 passed), the top judged after
-its figures were recorded with the partitions' power. Release 1.2 gates the
-bank write queues by entry and builds both levels' clock trees from small
-buffers: the partition's power falls from 33.17 to 18.62 mW and the block's
-from 142.68 to 81.69 mW, both within their targets, while the partition's
-clock power, 6.64 mW, misses its target of 6.0 mW. Own checks: lane skew,
-`rx_clk`, `core_clk` (flat skew 0.555 ns against 0.8, inside a partition
-0.416 ns against the re-derived 0.45, over the partition pins 0.116 ns
-against 0.15), utilization (51.40%), channels, scan shift and reset reach
-pass; flat timing misses hold by 0.006 ns in shift mode at fast on three
-IFFT address inputs, and the strict antenna deck finds 20 markers inside the partition's banks (worst ratio 233.6 against 200). These are listed in `signoff/pending`. `make
-handoff` wrote 16 and 22 files with checksum lists from r20's build.
+**Status: release 1.2 is run r24, signed off at both levels, with every
+own check passing; its partition clock power misses its target.** Run r24
+built commit cadc149 from a clean checkout with an empty build folder
+(`make -j2 signoff` with a recording run of the figure checks at each
+level, `runs/r23_r24_release.rst`). With the release bars (`signoff run
+--release`, same build) the partition ends in SIGNOFF PASS (30 passed) and
+the top in SIGNOFF PASS (31 passed). Release 1.2 gates the bank write
+queues by entry and builds both levels' clock trees from small buffers: the
+partition's power falls from 33.17 to 18.76 mW and the block's from 142.68
+to 82.26 mW, both within their targets, while the partition's clock power,
+6.78 mW, misses its target of 6.0 mW (`signoff/pending`). Own checks: lane
+skew, `rx_clk`, `core_clk` (flat skew 0.505 ns against 0.8, inside a
+partition 0.389 ns against the re-derived 0.45, over the partition pins
+0.101 ns against 0.15), flat timing (worst hold +0.053 ns at fast),
+utilization (51.51%), channels, scan shift, reset reach and the strict
+antenna deck on the merged top GDS pass. `make handoff` wrote 16 and 22
+files with checksum lists from r24's build. Release 1.2's first build, run r20 (commit 1e74c6c),
+passed sign-off at both levels but missed flat hold by 0.006 ns and had 20
+strict antenna markers; it is superseded by r24.
 
-**After release 1.2 (runs r21 to r24, commits a2ed51c to cadc149).** Run
-r21 (commit a2ed51c) put the derates into the partition's timing views and
-read flat hold +0.056 ns in shift mode at fast (r20: -0.006 ns); run r22
-(commit 880df38) closed Metal4 in front of the bank pins with diodes, which
-cleared the partition's strict antenna markers but left bank 0's
-`A_ADDR[1]` over its slew limit, and its top stopped in global routing
+**From r20 to r24 (commits a2ed51c to cadc149).** Run r21 (commit a2ed51c)
+put the derates into the partition's timing views and read flat hold
++0.056 ns in shift mode at fast (r20: -0.006 ns); run r22 (commit 880df38)
+closed Metal4 in front of the bank pins with diodes, which cleared the
+partition's strict antenna markers but left bank 0's `A_ADDR[1]` over its
+slew limit, and its top stopped in global routing
 (`runs/r21_r22_release.rst`). Commit ca7c6b0 sizes up the drivers of bank
-inputs on the final global routes, and commit cadc149 balances the core
-spine's leaves and sizes up clock drivers in the top's ECO stage
-(`runs/r23_r24_release.rst`). On run r23, a build of ca7c6b0 with
-cadc149's ECO stage run again on its routed top, the partition passed
-sign-off (SIGNOFF PASS, 30 passed, default bars), the top passed every
-sign-off check that was run on the ECO result (clocks, electrical, slack,
-routing, antenna, parasitics), and every own check passed: flat hold
-+0.063 ns at fast, no strict antenna marker on the merged top GDS, spread
-over the partition pins 0.095 ns. r23 is not a release: its top was not
-signed off as a whole after the ECO change. Run r24 builds commit cadc149
-from a clean checkout as the candidate for release 1.2; its verdicts are
-given in its record.
+inputs on the final global routes; run r23, a build of it in a working
+checkout, passed the partition's sign-off but failed the top's `clocks`
+check (clock slew at five register pins) and the own `core_clock` check
+(spread over the partition pins 0.166 ns). Commit cadc149 balances the
+core spine's leaves and sizes up clock drivers in the top's ECO stage, and
+run r24 is its release build (`runs/r23_r24_release.rst`).
 
 Release 1.1 (run r14, built from commit 11201ff, documents up to eaf3939)
 stays buildable from commit eaf3939, whose flow scripts are those of its
@@ -89,13 +85,14 @@ report, a review or a failing test, named in its commit.
 
 ## Release notes
 
-Release 1.2 (commits 553397c to 1e74c6c, runs r17 to r20) differs from
-release 1.1 as follows. Its figures are those of run r20.
+Release 1.2 (commits 553397c to cadc149, runs r17 to r24) differs from
+release 1.1 as follows. Its figures are those of run r24; its first build,
+run r20, is described in `runs/r20_release.rst`.
 
 - Each of the ten 40-bit entries of a bank write queue has its own clock
   gate, opened by a push to that entry or by `scan_en` (the RTL's first
   change since its freeze, for the power report of release 1.1). The
-  partition's power falls from 33.17 to 18.62 mW, its sequential power from
+  partition's power falls from 33.17 to 18.76 mW, its sequential power from
   14.47 to 8.00 mW.
 - Both levels' tree builders use `sg13g2_buf_4` leaves and `sg13g2_buf_4`
   or `sg13g2_buf_8` branches in place of `sg13g2_buf_16` (200 um legs in the
@@ -103,17 +100,34 @@ release 1.1 as follows. Its figures are those of run r20.
   tree stage on placement estimates and again before routing on global
   routes, by buffers on early subtrees and on single clock pins, and clock
   nets of more than eight loads are split. The partition's clock power falls
-  from 14.66 to 6.64 mW, the top's own from 6.90 to 4.14 mW.
+  from 14.66 to 6.78 mW, the top's own from 6.90 to 4.13 mW.
 - The IFFT neighbor sees a later core clock: the mean arrival at the
-  registers is 3.101 ns at slow and 1.319 ns at fast (2.707 and 1.204 ns in
-  release 1.1), and the latest flop or SRAM 3.434 ns (3.016 ns) derated at
+  registers is 3.137 ns at slow and 1.323 ns at fast (2.707 and 1.204 ns in
+  release 1.1), and the latest flop or SRAM 3.435 ns (3.016 ns) derated at
   slow. Section 4.2 of the integration notes gives every figure beside
   release 1.1's.
 - The skew budget inside a partition is 0.45 ns (0.35 ns before), because
   the derates on the longer tree below the partition pin take 0.19 ns of it
   (section 6 of the specification). The 0.8 ns limit is unchanged.
-- `flow/stage.sh` counts each hook script toward the stage that runs it and
-  touches nothing when a level is up to date; ORFS runs with eight threads.
+- The partition's timing views move each input's setup and hold constraint
+  by the share that the derates take inside the partition, which
+  `write_timing_model` leaves out (flat hold in shift mode at fast: worst
+  +0.065 ns, inside a partition; r20 missed by 0.006 ns at an IFFT address
+  input).
+- Antennas: Metal4 is closed while routing in front of each bank pin with a
+  diode, a data or mask pin gets a diode when its net spans over 120 um, the
+  drivers of bank inputs whose slew on the final global routes is over 80%
+  of the bank's limit are sized up, and the top's ECO stage adds a diode at
+  each partition input and beside each gate driven by a partition output
+  that the repairs left without one within 30 or 20 um. The strict antenna
+  deck finds no marker on the merged top GDS.
+- The top's ECO stage sizes each core spine leaf so that the partition pins'
+  arrivals meet (spread 0.101 ns derated at slow, 0.15 allowed), and sizes
+  up or splits the clock nets of register pins over 0.17 ns at slow on its
+  extraction.
+- `flow/stage.sh` counts each hook script toward the stage that runs it,
+  touches nothing when a level is up to date, and removes the results of a
+  changed stage and the stages after it; ORFS runs with eight threads.
 
 Release 1.1 (run r14, commits 11201ff to 361de47) differs from release 1.0
 (run r12) as follows.
@@ -162,10 +176,10 @@ are given in the following table with their results. Power is sign-off's
 
 | Target | Release 1.1 (r14) | Release 1.2 target | Release 1.2 result | Run |
 |---|---|---|---|---|
-| Partition `power_mw` | 33.17 mW | at most 21.0 mW | 18.62 mW | r20 |
-| Partition `clock_power_mw` | 14.66 mW | at most 6.0 mW | 6.64 mW, missed (r18: 6.35 mW, with the plan's clock budgets missed) | r20 |
-| Top `power_mw`, the block | 142.68 mW | at most 95 mW | 81.69 mW (each partition at 18.62 mW) | r20 |
-| Everything that release 1.1 signs off | SIGNOFF PASS, own checks pass | unchanged | SIGNOFF PASS at both levels (30 and 31 passed); own checks pass but `flat_timing` (hold -0.006 ns, shift, fast) and `antenna` (20 markers inside the banks, worst 233.6) | r20 |
+| Partition `power_mw` | 33.17 mW | at most 21.0 mW | 18.76 mW | r24 |
+| Partition `clock_power_mw` | 14.66 mW | at most 6.0 mW | 6.78 mW, missed (r18: 6.35 mW, with the plan's clock budgets missed) | r24 |
+| Top `power_mw`, the block | 142.68 mW | at most 95 mW | 82.26 mW (each partition at 18.76 mW) | r24 |
+| Everything that release 1.1 signs off | SIGNOFF PASS, own checks pass | unchanged | SIGNOFF PASS at both levels (30 and 31 passed); every own check passes | r24 |
 
 The rest of this section gives release 1.1's figures.
 The figures are from run r14 (release 1.1) unless the row names another run.
@@ -259,32 +273,26 @@ before building.
 
 ## Open items
 
-`signoff/pending` lists three own items of release 1.2 (run r20), while both
-levels pass sign-off with the release bars; runs r21 to r24 after it are
-described above:
+`signoff/pending` lists one own item of release 1.2 (run r24), while both
+levels pass sign-off with the release bars and every own check passes:
 
-- The partition's clock power is 6.64 mW against the target of 6.0 mW.
-  About 2.46 mW of it is in the 1,988 buffers that balance the gated and
-  free branches. Three attempts were judged: the tree balanced on placement
-  estimates (r18, 6.35 mW, with the skew budgets missed), balanced again on
-  global routes (r19 and r20, 6.64 mW), and the tree builder's delay chains
-  removed (trial t2, 6.89 mW in the estimate against 6.64). Leaves sized to
-  their load in place of pin buffers were not tried.
-- Flat hold in shift mode at the fast corner misses by 0.006 ns on three
-  IFFT address inputs of the partitions in release 1.2 (r20). The cause was
-  the timing views, which left the derates out of the input constraints;
-  with them in (commit a2ed51c), r21 read +0.056 ns and r23 +0.063 ns.
-- The strict antenna deck finds 20 markers inside the partition's banks in
-  release 1.2 (r20), worst 233.6 against 200; r21 found 18, worst 262.0
-  behind a partition input whose top diode the hold repair had left on the
-  driver's net. With Metal4 closed in front of the bank pins (commit
-  c54c364), the bank drivers sized on global routes (ca7c6b0) and the ECO
-  stage's diodes at partition inputs (880df38), r23 found no marker on the
-  merged top GDS.
+- The partition's clock power is 6.78 mW (r24; 6.64 mW in r20) against the
+  target of 6.0 mW. About 2.46 mW of it (r20) is in the 1,988 buffers that
+  balance the gated and free branches. Three attempts were judged: the tree
+  balanced on placement estimates (r18, 6.35 mW, with the skew budgets
+  missed), balanced again on global routes (r19 and r20, 6.64 mW), and the
+  tree builder's delay chains removed (trial t2, 6.89 mW in the estimate
+  against 6.64). Leaves sized to their load in place of pin buffers were not
+  tried. r24's partition is larger by the bank-input drivers and diodes of
+  the antenna fixes, and its clock power 0.14 mW higher.
 - Run r22's top stopped in global routing with congestion after 378 hold
   buffers (`GRT-0116`); its database was lost before the congestion was
-  read, and r23, with another partition, placed 89 hold buffers there and
-  routed. The cause is not known.
+  read, and r23 and r24, with another partition, placed 89 hold buffers
+  there and routed. The cause is not known.
+- `rx_clk` insertion is 3.322 ns derated at slow in r24 against 3.5 (3.294
+  in r20, 2.975 in r14): the ECO stage's clock slew step sized up one of
+  the link tree's branch drivers and gave a payload register its own
+  buffer.
 
 What was seen but not mended at its cause:
 
@@ -295,13 +303,12 @@ What was seen but not mended at its cause:
   around congestion in the west strip. Clock nets on Metal5 and TopMetal1,
   and a wide rule on the spine, both failed in global routing (trials r15a,
   r15b). Since commit cadc149 the ECO stage balances the legs after routing
-  by the size of each leaf buffer (r23: 0.166 to 0.095 ns derated), which
-  mends the spread but not the unequal routes.
+  by the size of each leaf buffer (r24: 0.101 ns derated, where r23 read
+  0.166 ns with the same routes before it), which mends the spread but not
+  the unequal routes.
 - The skew budget inside a partition is re-derived as 0.45 ns for release
-  1.2 (specification, section 6); r20 gives 0.416 ns at slow, which misses
-  release 1.1's 0.35 ns. `make`'s own run of `core_clock` in r20 used the
-  old budget and failed on it; the check was taken again with the new one,
-  and the hand-off's `core_clock` report is that of `make`'s run.
+  1.2 (specification, section 6); r24 gives 0.389 ns at slow (r20: 0.416),
+  which misses release 1.1's 0.35 ns.
 - The partition's tree holds 3,151 clock buffers (1,141 in release 1.1), of
   them 1,389 `sg13g2_buf_1` on single clock pins, placed by their arrival on
   estimated and globally routed wires, which routing moves.
