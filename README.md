@@ -251,11 +251,16 @@ level in `build/handoff`: GDS, abstract LEF, Liberty at three corners, the
 sign-off netlist, sign-off SPEF at slow and fast, the constraints of both
 modes written out at each corner, and the top's lane and clock reports, with
 a checksum manifest; `doc/integration.rst` lists every file), and `make model`, `make cases`, `make bench`,
-`make mutants`. ORFS runs with eight threads a level (`NUM_CORES`, four
+`make mutants`. Run r24's `make -j2 signoff` took 74 minutes
+to the top's recorded figures, and its own checks 38 minutes more (CI and
+other runs shared the machine for part of it). ORFS runs with eight threads a level (`NUM_CORES`, four
 up to release 1.1), so runs repeat exactly. Flow stages are redone only when
 the content of their inputs changes (`flow/stage.sh`): each hook script
-counts toward the stage that first runs it, and nothing is touched when a
-level is up to date. Make `build/` a link to a folder outside the checkout
+counts toward the stage that first runs it, nothing is touched when a
+level is up to date, and the results of the first changed stage and of
+every later one are removed before ORFS runs, so that ORFS, which goes by
+dates, cannot keep them. Runs r23 and r24 of the same partition scripts gave
+the same partition to the last digit. Make `build/` a link to a folder outside the checkout
 before building.
 
 ## Layout of the repository
