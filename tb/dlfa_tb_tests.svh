@@ -6,6 +6,7 @@
     // Shared steps
     // ------------------------------------------------------------------------
     localparam real CORE_SWEEP_STEP  = 4.1;
+    localparam real ACCESS_SWEEP_STEP = 17.9;
     localparam real RING_SWEEP_STEP  = 8.3;
     localparam real RING_SWEEP_PULSE = 120.0;
 
@@ -317,6 +318,89 @@
             ring_check(8'(c), REG_CONFIG, 32'h0000_0030, '1);
             ring_check(8'(c), REG_COMMIT, 32'h0000_00FF, '1);
         end
+
+        core_reset_access_sweep();
+    endtask
+
+    // A short core reset is placed after the last byte of a ring write or
+    // read of a register that holds a value other than its reset value, at
+    // every offset up to the end of the response and with reset lengths of 1
+    // to 16 cycles. The reset meets a handshake in progress, so a write is
+    // made before it or not at all, and a read answered done returns the value
+    // held before it. Either way the register holds its reset value after.
+    task automatic core_reset_access_sweep();
+        bit [7:0]  address;
+        bit [31:0] reset_value;
+        bit [31:0] held;
+        bit [31:0] written;
+        bit [31:0] rdata;
+        bit [3:0]  status;
+        bit [3:0]  operation;
+        bit [7:0]  unit;
+        real       span;
+        real       offset;
+        real       pulse;
+        int        lengths [0:7];
+        int        trials;
+        int        completed;
+        int        refused;
+        int        t;
+
+        lengths = '{1, 2, 3, 4, 6, 8, 12, 16};
+        ring_access_span(RING_WRITE_OP, 8'd0, REG_CONFIG, 32'h0000_0015, span);
+        span   = span - 7.0 * 50.0;
+        trials = int'(span / ACCESS_SWEEP_STEP) + 1;
+
+        completed = 0;
+        refused   = 0;
+        for (t = 0; t < trials; t++) begin
+            unit        = 8'(t % 4);
+            address     = (t % 3 == 2) ? REG_ZONE + 8'd1 : REG_CONFIG;
+            reset_value = (address == REG_CONFIG) ? 32'h0000_0030 : 32'd0;
+            operation   = (t % 2 == 0) ? RING_WRITE_OP : RING_READ_OP;
+            offset      = t * ACCESS_SWEEP_STEP;
+            pulse       = lengths[t % 8] * period_ns;
+            held        = sweep_value(address, reset_value);
+            do
+                written = sweep_value(address, held);
+            while (written == reset_value);
+            ring_write(unit, address, held);
+            fork
+                ring_access(operation, unit, address, written, status, rdata);
+                begin
+                    wait (ring_in_valid);
+                    wait (!ring_in_valid);
+                    #(offset);
+                    core_rst_n = 1'b0;
+                    #(pulse);
+                    core_rst_n = 1'b1;
+                end
+            join
+            if (status == STATUS_DONE)
+                completed++;
+            else if (status == STATUS_NOTREADY)
+                refused++;
+            else
+                fail($sformatf("core_reset: reset of %0.1f ns %0.1f ns after a ring %s of unit %0d address %02x, status %0x",
+                               pulse, offset, (operation == RING_WRITE_OP) ? "write" : "read", unit, address, status));
+            if (operation == RING_READ_OP && status == STATUS_DONE && rdata != held)
+                fail($sformatf("core_reset: reset of %0.1f ns %0.1f ns after a ring read of unit %0d address %02x, done with %08x, the register held %08x",
+                               pulse, offset, unit, address, rdata, held));
+
+            // settled level high again and seen by the node
+            wait_cycles(30);
+            repeat (3) @(negedge ring_clk);
+            ring_read(unit, address, rdata);
+            if (rdata != reset_value)
+                fail($sformatf("core_reset: reset of %0.1f ns %0.1f ns after a ring %s of unit %0d address %02x (status %0x), reads %08x after it, reset value %08x",
+                               pulse, offset, (operation == RING_WRITE_OP) ? "write" : "read", unit, address, status, rdata,
+                               reset_value));
+        end
+
+        $display("core_reset: %0d ring writes and reads with a core reset of 1 to 16 cycles 0 to %0.1f ns after the last request byte, step %0.1f ns: %0d done, %0d not ready",
+                 trials, offset, ACCESS_SWEEP_STEP, completed, refused);
+        if (completed == 0 || refused == 0)
+            fail("core_reset: the access sweep did not give both outcomes");
     endtask
 
     // ------------------------------------------------------------------------
@@ -776,4 +860,53 @@
         wait_reads_done();
         for (c = 0; c < 4; c++)
             ring_check(8'(c), REG_SLOT, 32'h0000_0102, '1);
+
+        frame_before_strobe();
+    endtask
+
+    // The payload frame of each data symbol of carrier 3 ends shortly before
+    // the symbol's strobe, which is sampled 1 to 55 ns after the rx_clk edge
+    // at which the frame lane falls. A frame that has arrived before the
+    // strobe is the current half of its symbol, so the missing and stale
+    // counts stay 0.
+    task automatic frame_before_strobe();
+        bit [31:0] frame_number;
+        bit [31:0] counts;
+        real       end_ns;
+        real       sample_ns;
+        real       delay;
+        int        s;
+
+        ring_write(8'd3, REG_ZONE, 32'h8001_0000);
+        ring_write(8'd3, REG_DESC, 32'h8000_0000 | (32'd63 << 19) | (32'd63 << 7));
+        ring_read(8'd3, REG_COMMIT, frame_number);
+        ring_write(8'd3, REG_COMMIT, 32'(frame_number[7:0] + 8'd1));
+        pulse_strobe(1'b1);
+        wait_assemblies_done();
+        ring_write(8'd3, REG_COUNTS, 32'd0);
+
+        for (s = 1; s < 13; s++) begin
+            link_push_random({8'hA5, 2'd3, 6'(s), 16'd4}, 4);
+            wait (rx_frame === 1'b1);
+            wait (rx_frame === 1'b0);
+            // the frame lane is driven a quarter period ahead of its edge
+            end_ns = $realtime + 5.0;
+            delay  = (s * 4.9) - 6.0 - period_ns;
+            if (delay > 0.0)
+                #(delay);
+            @(negedge core_clk);
+            sym_strobe = 1'b1;
+            sym_frame  = 1'b0;
+            note_strobe(1'b0);
+            sample_ns  = $realtime + period_ns / 2.0;
+            @(negedge core_clk);
+            sym_strobe = 1'b0;
+            wait_assemblies_done();
+            ring_read(8'd3, REG_COUNTS, counts);
+            if (counts[15:0] != 16'd0)
+                fail($sformatf("frame_before_strobe: symbol %0d, frame ended %0.1f ns before the strobe, COUNTS %08x (missing %0d, stale %0d)",
+                               s, sample_ns - end_ns, counts, counts[15:8], counts[7:0]));
+            ring_write(8'd3, REG_COUNTS, 32'd0);
+        end
+        $display("frame_before_strobe: 12 symbols of carrier 3 with their frame ending 1 to 55 ns before the strobe");
     endtask
