@@ -33,6 +33,7 @@ module dlfa_paybits (
     // ------------------------------------------------------------------------
 
     reg       checking;
+    reg [2:0] arm_wait;
     reg       armed;
     reg [5:0] wanted;
     reg [5:0] early_first;
@@ -57,6 +58,7 @@ module dlfa_paybits (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             checking      <= 1'b0;
+            arm_wait      <= 3'd0;
             armed         <= 1'b0;
             wanted        <= 6'd0;
             early_first   <= 6'd0;
@@ -88,11 +90,17 @@ module dlfa_paybits (
 
             if (checking) begin
                 checking <= 1'b0;
-                armed    <= 1'b1;
+                arm_wait <= 3'd6;
                 if (early_step >= frame_end)
                     early_second <= 6'd1;
                 else
                     early_second <= early_step;
+            end
+
+            if (arm_wait != 3'd0) begin
+                arm_wait <= arm_wait - 3'd1;
+                if (arm_wait == 3'd1)
+                    armed <= 1'b1;
             end
 
             if (quiet != 3'd0)

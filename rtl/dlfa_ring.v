@@ -86,8 +86,10 @@ module dlfa_ring (
     // Crossings
     // ------------------------------------------------------------------------
 
+    // Request enters the core domain as busy after a core reset, so that
+    // the core side never takes a request raised before the reset
     dlfa_sync2 #(
-        .RESET_VALUE (1'b0)
+        .RESET_VALUE (1'b1)
     ) u_req_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
@@ -318,8 +320,10 @@ module dlfa_ring (
             bus_rdata <= reg_rdata[32*bus_unit[1:0] +: 32];
 
             case (core_state)
+                // Leaves only once the settled level is high and a request
+                // raised before the reset has ended
                 C_SETTLE: begin
-                    if (!req_seen) begin
+                    if (core_settled & ~req_seen) begin
                         core_state <= C_IDLE;
                     end
                 end
