@@ -96,20 +96,23 @@ After a ``pay_half_done`` pulse at the port, ``pay_half_ready`` and
 
 Each partition's registers are reached on the register bus, or on the ring as
 units 0 to 3. Addresses are word addresses. Reads of unlisted addresses return
-0, and writes to them are ignored. The registers are listed in the following
-table.
+0, and writes to them are ignored. Bits that the table does not list read 0.
+The registers are listed in the following table.
 
 =============  ========  ====  ======================================================
 Address        Name      Type  Contents
 =============  ========  ====  ======================================================
 0x00           ID        RO    0xCA00_0000 + ``DESC_ENTRIES`` x 0x100
 0x01           CONFIG    RW    [5:0] ``FRAME_SYMBOLS``, reset 48; [17:16] preamble
-                               segment (0 to 2; 3 acts as 0), reset 0
+                               segment (0 to 2; 3 acts as 0 and reads back as 3),
+                               reset 0
 0x02           COMMIT    RW    write: [7:0] target frame number (section 3.4 of the
                                specification). Read: [7:0] current frame number,
-                               [8] commit pending, [23:16] pending target frame
+                               [8] commit pending, [23:16] target of the last
+                               accepted commit, 0 after reset
 0x03           SLOT      RO    [1:0] slot of the last ready symbol, [2] assembly in
-                               progress, [13:8] current symbol number
+                               progress, [13:8] current symbol number; reads 0
+                               after reset
 0x04           COUNTS    RC    [7:0] stale halves, [15:8] missing halves, [23:16]
                                frames without commit, [31:24] late commits
 0x05           OVERRUN   RC    [7:0] strobe overruns
@@ -123,10 +126,12 @@ Address        Name      Type  Contents
 0x40 to 0x5F   DESC0-31  RW    shadow descriptor n at 0x40 + n; reset 0 (invalid)
 =============  ========  ====  ======================================================
 
-RC counters saturate at 255, and a write of any value to their address clears
-every field of that register. An event in the same cycle as the clearing write
-is lost. Zone entries with permutation 3 are treated as invalid. The shadow set
-is readable. The active set is not.
+An RC register holds counters that saturate at 255. A write of any value to
+its address clears every field, and a read does not clear it. An event in the
+same cycle as the clearing write is lost. Zone entries with permutation 3 are
+treated as invalid. The shadow set is readable. The active set is not. A write
+to CONFIG or PREAMBLE while symbol 0 is being assembled leaves the preamble of
+that symbol undefined.
 
 
 4. Top registers
@@ -146,8 +151,9 @@ Address        Name         Type  Contents
 =============  ===========  ====  ===================================================
 
 Counters saturate at their maximum and are cleared by a write of any value to
-their address. Writes to read-only registers, and register addresses above
-0x03, answer with the done status and have no effect.
+their address, not by a read. Writes to read-only registers, and register
+addresses above 0x03, answer with the done status and have no effect. Reads of
+addresses above 0x03 return 0.
 
 
 5. Where requests meet
@@ -170,7 +176,9 @@ Register write and frame start in the same cycle       The frame start acts firs
                                                        A COMMIT write in that cycle is compared with
                                                        the new frame number.
 Counter event and clearing write in the same cycle     The counter is cleared, the event is lost.
-Two commits before one frame start                     The later commit replaces the earlier one.
+Two commits before one frame start                     The later accepted commit replaces the earlier
+                                                       one. A refused commit leaves a pending commit
+                                                       in place.
 Ring request while the core domain is in reset         Response with status not ready.
 Core reset during a ring access                        Response with status not ready, or the access
                                                        completes if the acknowledge was already seen.

@@ -99,14 +99,15 @@ Reset              Effect
                    words only from the next frame start. Link counters are
                    kept, because they live in the core domain.
 ``core_rst_n``     Every partition returns to its reset state: slots invalid,
-                   registers at reset values, symbol and frame counters
-                   cleared. Halves held by the core side are released. The
-                   ring node keeps forwarding and answers requests for this
-                   block with the not-ready status. The IFFT ports return
-                   zero data.
+                   registers at reset values, symbol counter and SLOT at 0,
+                   frame number 255. The top's link counters are cleared.
+                   Halves held by the core side are released. The ring node
+                   keeps forwarding and answers requests for this block with
+                   the not-ready status. The IFFT ports return zero data.
 ``ring_rst_n``     The ring node's forwarding buffer and any message in
-                   progress are lost. A register access already passed to the
-                   core domain completes there, and its reply is dropped.
+                   progress are lost. A message that the node is already
+                   sending is cut short. A register access already passed to
+                   the core domain completes there, and its reply is dropped.
 =================  ==========================================================
 
 
@@ -234,9 +235,11 @@ The node forwards every message whose node number is not 0x5, unchanged, with
 one cycle of latency, through an eight-byte buffer. It consumes messages for
 node 0x5 and sends one response for each complete seven-byte request. A
 message for node 0x5 that is not seven bytes long, or that arrives while an
-earlier request is still being served, is discarded without a response. A response is sent only when the forwarding buffer is empty and no
-message is arriving. While the response is sent, arriving bytes wait in the
-buffer.
+earlier request is still being served, is discarded without a response. A
+response starts in the first cycle in which the forwarding buffer is empty and
+no byte arrives or leaves. It therefore waits while messages for other nodes
+arrive one idle cycle apart. While the response is sent, arriving bytes wait
+in the buffer.
 
 The node passes a request to the core domain with a level handshake. It loads
 unit, address, operation and write data into flops without reset, then raises
@@ -268,11 +271,15 @@ that the partition's register slave processes it, before its acknowledge.
 
 The top's registers (unit 4) are listed in *Interface*. The link counters
 count events of the link domain in the core domain, so that a link reset keeps
-them. Each event crosses as a toggle through a two-flop synchronizer. Events
-are at least four ``rx_clk`` cycles apart, which the synchronizer resolves. A
-link-up level crosses beside the toggles, and the core side counts only after
-it has seen that level high for three cycles, because a link reset returns the
-toggles to 0 and would otherwise count an event that never happened.
+them. Each event crosses as a toggle through a two-flop synchronizer. Flips
+of one toggle are at least one ``rx_clk`` cycle (20 ns) apart, as with the
+length errors of back-to-back frames that end inside their header word. Each
+level is therefore held for more than two ``core_clk`` periods (18.87 ns), the
+synchronizer's first stage takes it by the second edge at the latest, and every
+event is counted once. A link-up level crosses beside the toggles, and the core side counts
+only after it has seen that level high for three cycles, because a link reset
+returns the toggles to 0 and would otherwise count an event that never
+happened.
 
 2.7 Symbol strobes
 ------------------
@@ -356,11 +363,12 @@ ignore writes.
 
 The zone table has four entries. A zone entry gives its first symbol, its
 permutation (PUSC, FUSC or AMC) and its permutation base. Symbol s belongs to
-the valid zone with the largest first symbol that is at most s. The zone ends
+the valid zone with the largest first symbol that is at most s. Where valid
+entries share that first symbol, the lowest-numbered one wins. The zone ends
 at the next valid zone's first symbol, or at the frame length
-(``FRAME_SYMBOLS``). Symbol 0 is always the preamble. A symbol from 1 to
-``FRAME_SYMBOLS`` - 1 that falls in no valid zone, and every symbol from
-``FRAME_SYMBOLS`` on, is written as 1,024 zero bins.
+(``FRAME_SYMBOLS``). Symbol 0 is the preamble, also when ``FRAME_SYMBOLS``
+is 0. Any other symbol that falls in no valid zone, or whose number is
+``FRAME_SYMBOLS`` or more, is written as 1,024 zero bins.
 
 Within a zone, symbols are counted from 0 at the zone's first symbol. That
 index, not the symbol number, selects the pilot pattern and the permutation of
@@ -380,8 +388,10 @@ that write, F is compared with the current frame number N modulo 256.
 
 - If (F - N) mod 256 is 0 or at least 128, frame F has already started or is
   in the past. The commit is refused, every shadow descriptor is made
-  invalid, and the late-commit counter steps.
-- Otherwise the commit is pending for frame F. A later commit replaces it.
+  invalid, and the late-commit counter steps. A commit already pending stays
+  in place.
+- Otherwise the commit is pending for frame F. A later accepted commit
+  replaces it.
 
 At each frame start the partition steps its frame number to N' and then acts
 as follows.
@@ -400,12 +410,16 @@ Writes to the shadow set after a commit change what becomes active.
 
 The partition numbers symbols with a 6-bit counter. A strobe with
 ``sym_frame`` sets it to 0, and every other strobe steps it, saturating at 63.
-At each strobe the partition starts the assembly of that symbol into the next
-slot, which steps by one modulo 4 from slot 0 after reset.
+At each strobe the partition starts the assembly of that symbol into a slot.
+The first assembly after reset uses slot 0, and each later one the next slot
+modulo 4.
 
 A strobe that arrives while an assembly is in progress still steps the symbol
-and frame counters and the frame-start actions of section 3.4, but starts no
-assembly and gives no ready pulse. It steps the strobe-overrun counter.
+and frame counters and takes the frame-start actions of section 3.4, but
+starts no assembly, gives no ready pulse and leaves the slot unchanged. It
+steps the strobe-overrun counter. If it starts a frame, the symbol in progress
+keeps the zone found at its start, and its remaining subchannels, from the
+second after the one being walked, use the descriptors then active.
 
 At the start of each assembly the slot's valid flag is cleared. When every
 bin of the symbol has been written into the banks, the partition pulses
@@ -417,13 +431,19 @@ bin of the symbol has been written into the banks, the partition pulses
 Each data symbol s, from 1 to ``FRAME_SYMBOLS`` - 1, consumes the payload half
 tagged s. The early window of s is the next two payload symbols after s,
 counted from 1 to ``FRAME_SYMBOLS`` - 1 and wrapping from the last back to 1.
-At the start of the assembly of a data symbol s the partition examines the
-presented half as follows, and repeats.
+The assembly of a data symbol s examines the half that the partition's ports
+present at the 12th ``core_clk`` edge after the edge that samples
+``sym_strobe``, as follows, and repeats. A half whose frame ends before the
+strobe at the top's ports is presented by then. It reaches the partition's
+ports within 13 ``core_clk`` edges of the ``rx_clk`` edge at which
+``rx_frame`` is 0, and the examination comes at least 15 edges after that
+edge, because the strobe takes 2 edges to reach the partition.
 
 - No half is presented: the half is missing. Every data subcarrier of the
   symbol is written as 0, and the missing-half counter steps.
 - The tag is s: the half is current. The symbol reads its payload from it,
-  and the partition pulses ``pay_half_done`` after its last word read.
+  and the partition pulses ``pay_half_done`` 3 cycles after the symbol's
+  ``sym_ready`` pulse at the partition ports.
 - The tag is in the early window: the half is left for a later symbol. The
   symbol's own half is missing, so it is sent as above and the missing-half
   counter steps.
