@@ -175,10 +175,17 @@ held for the plan.
      - medium
      - Address, write data and read data crossing between ring and core are
        held in flops without reset, loaded before the request or acknowledge
-       rises and kept until the handshake ends.
+       rises and kept until the handshake ends. The request enters the core
+       domain as busy after a core reset, and the core side takes a request
+       only once the settled level is high and any request raised before the
+       reset has ended.
      - ``test=core_reset`` places a core reset at 306 offsets of ring reads,
        and fails on read-data flops with a reset (26 reads returned 0 as
        good). ``test=ring_reset`` does the same over 152 ring writes. Own
        check ``reset_reach``: the 84 crossing registers have no reset, which
        alone shows the request fields, since RTL simulation clears them all
-       at once. Run r08
+       at once. Run r08. The access sweep of ``test=core_reset`` places a
+       core reset of 1 to 16 cycles after the last byte of 48 ring writes and
+       reads of registers that hold other than their reset value, and fails
+       on a core side that takes a request again after the reset (the RTL
+       before commit ba2b3bc)
