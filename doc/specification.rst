@@ -248,7 +248,8 @@ register bus or in the top's own registers, loads the read data into flops
 without reset, and raises its acknowledge level. The node captures the data
 two ``ring_clk`` edges after it first samples the synchronized acknowledge, and
 lowers its request. The core side lowers the acknowledge when it sees the
-request low.
+request low. After a core reset it takes no request until it has seen the
+request low with the settled level high.
 
 While the synchronized core reset level is asserted, the node answers every
 request with the not-ready status without raising its request. If the core
