@@ -59,12 +59,14 @@ proc larger_master {name} {
     return ""
 }
 
+# Each round is routed before the next one reads its slews, so that a net
+# that a round creates or changes has its global route when it is judged.
 estimate_parasitics -global_routing
-global_route -start_incremental
 set resized 0
 for {set round 0} {$round < 3} {incr round} {
     set over [bank_pins_over $block $bar]
     if {![llength $over]} break
+    global_route -start_incremental
     foreach item $over {
         lassign $item pin slew
         set driver ""
@@ -83,32 +85,35 @@ for {set round 0} {$round < 3} {incr round} {
                 [get_full_name $pin] $slew [get_full_name $driver] $master $larger]
             replace_cell $driver $larger
         } else {
-            # A driver without a larger size (a delay cell) gets a buffer
-            # beside it that drives the net's loads
-            set net [get_nets -of_objects $pin]
-            set loads [get_pins -of_objects $net -filter "direction == input"]
-            lassign [[sta::sta_to_db_inst $driver] getLocation] x y
-            set dbu [$block getDbUnitsPerMicron]
+            # A driver at its largest size gets a buffer beside it that
+            # drives the net's loads, made by odb, since insert_buffer stops
+            # with EST-0104 on global route parasitics
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] bank_slew_$resized]
+            set output [odb::dbNet_create $block bank_slew_net_$resized]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            $inst setLocation {*}[[sta::sta_to_db_inst $driver] getLocation]
+            $inst setPlacementStatus PLACED
             puts [format "carrier_grt_slew: %s at %.4f ns, sg13g2_buf_4 after %s (%s)" \
                 [get_full_name $pin] $slew [get_full_name $driver] $master]
-            insert_buffer -net [get_full_name $net] -load_pins $loads -buffer_cell sg13g2_buf_4 \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name bank_slew_$resized -net_name bank_slew_net_$resized
         }
         incr resized
     }
+    global_connect
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair_$round.rpt
     estimate_parasitics -global_routing
 }
-set over [bank_pins_over $block $bar]
-if {[llength $over]} {
-    utl::error FLW 952 "[llength $over] bank inputs still over [format %.4f $bar] ns after three rounds"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
-estimate_parasitics -global_routing
 check_placement -verbose
 set over [bank_pins_over $block $bar]
 if {[llength $over]} {
-    utl::error FLW 952 "[llength $over] bank inputs over [format %.4f $bar] ns after the incremental route"
+    utl::error FLW 952 "[llength $over] bank inputs over [format %.4f $bar] ns after three rounds of sizing and incremental routing"
 }
-puts "carrier_grt_slew: $resized drivers of bank inputs sized up; every bank input within [format %.4f $bar] ns"
+puts "carrier_grt_slew: $resized drivers of bank inputs sized up or buffered; every bank input within [format %.4f $bar] ns"
