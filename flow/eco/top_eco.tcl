@@ -78,9 +78,13 @@ foreach corner $::env(CORNERS) {
 # the whole region alike and leaves the region's own timing as it was. On
 # that build's nominal extraction a sg13g2_buf_8 leaf added 0.047 to 0.058
 # ns at the pin (slew 0.154 to 0.176 ns at slow) and a sg13g2_buf_4 0.179
-# to 0.208 ns. Each leaf takes the size whose late arrival at its partition
-# pin lies nearest the latest pin's, and no more than 0.02 ns after it,
-# with the pin's slew within the clock slew bar of the next section.
+# to 0.208 ns. Those steps are too coarse where two legs of one half are
+# early together: in run r26 carriers 0 and 1 reached their pins 0.13 ns
+# before carrier 2, and with sg13g2_buf_8 leaves the spread was still
+# 0.184 ns derated. The half's branch drivers (upper and north, or lower
+# and south), which feed both its legs, are therefore sized with its
+# leaves, each partition pin and spine driver input kept within the clock
+# slew bar of the next section.
 set clock_bar 0.17
 proc late_clock_arrival {pin} {
     sta::redirect_string_begin
@@ -94,43 +98,99 @@ proc late_clock_arrival {pin} {
     }
     return $late
 }
-set leg_arrivals {}
-foreach index {0 1 2 3} {
-    lappend leg_arrivals [late_clock_arrival [get_pins u_carrier$index/core_clk]]
+set legs {
+    0 {core_spine_upper_driver core_spine_north_driver core_spine_leaf0_driver}
+    1 {core_spine_upper_driver core_spine_north_driver core_spine_leaf1_driver}
+    2 {core_spine_lower_driver core_spine_south_driver core_spine_leaf2_driver}
+    3 {core_spine_lower_driver core_spine_south_driver core_spine_leaf3_driver}
 }
-set leg_target [tcl::mathfunc::max {*}$leg_arrivals]
-puts [format "eco: partition pin arrivals %s ns, spread %.4f ns" [join $leg_arrivals " "] \
-    [expr {$leg_target - [tcl::mathfunc::min {*}$leg_arrivals]}]]
-set leg_resized {}
-foreach index {0 1 2 3} {
-    set pin  [get_pins u_carrier$index/core_clk]
-    set leaf [get_cells core_spine_leaf${index}_driver]
-    if {[get_property $leaf ref_name] ne "sg13g2_buf_16"} {
-        utl::error FLW 954 "leaf core_spine_leaf${index}_driver is [get_property $leaf ref_name], not sg13g2_buf_16"
-    }
-    set best sg13g2_buf_16
-    set best_gap [expr {$leg_target - [lindex $leg_arrivals $index]}]
-    foreach size {sg13g2_buf_8 sg13g2_buf_4} {
-        replace_cell $leaf $size
-        set arrival [late_clock_arrival $pin]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$arrival <= $leg_target + 0.02 && $slew <= $clock_bar && abs($leg_target - $arrival) < abs($best_gap)} {
-            set best $size
-            set best_gap [expr {$leg_target - $arrival}]
+dict for {index drivers} $legs {
+    foreach name $drivers {
+        if {[get_property [get_cells $name] ref_name] ne "sg13g2_buf_16"} {
+            utl::error FLW 954 "spine driver $name is [get_property [get_cells $name] ref_name], not sg13g2_buf_16"
         }
     }
-    replace_cell $leaf $best
-    if {$best ne "sg13g2_buf_16"} {
-        lappend leg_resized [sta::sta_to_db_inst $leaf]
-        puts [format "eco: leaf %d takes %s, arrival %.4f ns" $index $best [late_clock_arrival $pin]]
+}
+
+# Late arrivals at the four partition pins, or nothing where a partition
+# pin or a spine driver's input is over the clock slew bar
+proc leg_arrivals {bar} {
+    set pins [get_pins core_spine_*_driver/A]
+    foreach index {0 1 2 3} {
+        lappend pins [get_pins u_carrier$index/core_clk]
+    }
+    foreach pin $pins {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $bar} {
+            return {}
+        }
+    }
+    set arrivals {}
+    foreach index {0 1 2 3} {
+        lappend arrivals [late_clock_arrival [get_pins u_carrier$index/core_clk]]
+    }
+    return $arrivals
+}
+proc spread {arrivals} {
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+set leg_arrivals [leg_arrivals 1e9]
+set latest 0
+foreach index {1 2 3} {
+    if {[lindex $leg_arrivals $index] > [lindex $leg_arrivals $latest]} {
+        set latest $index
     }
 }
-set leg_arrivals {}
-foreach index {0 1 2 3} {
-    lappend leg_arrivals [late_clock_arrival [get_pins u_carrier$index/core_clk]]
+puts [format "eco: partition pin arrivals %s ns, spread %.4f ns" [join $leg_arrivals " "] [spread $leg_arrivals]]
+
+# The half of the spine without the latest leg tries each size of its two
+# branch drivers and of its two leaves, and the latest leg's sibling each
+# size of its leaf; the sizes with the least spread are kept.
+if {$latest < 2} {
+    set early_branch {core_spine_lower_driver core_spine_south_driver}
+    set early_leaves {core_spine_leaf2_driver core_spine_leaf3_driver}
+    set sibling core_spine_leaf[expr {1 - $latest}]_driver
+} else {
+    set early_branch {core_spine_upper_driver core_spine_north_driver}
+    set early_leaves {core_spine_leaf0_driver core_spine_leaf1_driver}
+    set sibling core_spine_leaf[expr {5 - $latest}]_driver
 }
-puts [format "eco: partition pin arrivals after %s ns, spread %.4f ns" [join $leg_arrivals " "] \
-    [expr {[tcl::mathfunc::max {*}$leg_arrivals] - [tcl::mathfunc::min {*}$leg_arrivals]}]]
+set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set best_sizes {}
+set best_spread [spread $leg_arrivals]
+foreach first $sizes {
+    replace_cell [get_cells [lindex $early_branch 0]] $first
+    foreach second $sizes {
+        replace_cell [get_cells [lindex $early_branch 1]] $second
+        foreach leaf_a $sizes {
+            replace_cell [get_cells [lindex $early_leaves 0]] $leaf_a
+            foreach leaf_b $sizes {
+                replace_cell [get_cells [lindex $early_leaves 1]] $leaf_b
+                foreach leaf_c $sizes {
+                    replace_cell [get_cells $sibling] $leaf_c
+                    set arrivals [leg_arrivals $clock_bar]
+                    if {[llength $arrivals] && [spread $arrivals] < $best_spread - 0.001} {
+                        set best_spread [spread $arrivals]
+                        set best_sizes [list $first $second $leaf_a $leaf_b $leaf_c]
+                    }
+                }
+            }
+        }
+    }
+}
+if {![llength $best_sizes]} {
+    set best_sizes [lrepeat 5 sg13g2_buf_16]
+}
+set leg_resized {}
+foreach name [concat $early_branch $early_leaves [list $sibling]] size $best_sizes {
+    replace_cell [get_cells $name] $size
+    if {$size ne "sg13g2_buf_16"} {
+        lappend leg_resized [sta::sta_to_db_inst [get_cells $name]]
+        puts "eco: spine driver $name takes $size"
+    }
+}
+set leg_arrivals [leg_arrivals 1e9]
+puts [format "eco: partition pin arrivals after %s ns, spread %.4f ns" [join $leg_arrivals " "] [spread $leg_arrivals]]
 
 # ----------------------------------------------------------------------------
 # Clock slew at the register clock pins
