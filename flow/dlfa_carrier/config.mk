@@ -121,8 +121,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_route.tcl
 # with a margin for the detailed router's detours past the Metal4 spans
 export POST_GLOBAL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_grt_slew.tcl
 
-# Hold at the fast corner is checked once more on extracted parasitics
+# Late clock branches and hold at the fast corner are checked once more on
+# extracted parasitics
 export POST_DETAIL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_post_route.tcl
+export DLFA_CLOCK_LATE       = 0.08
 export DLFA_HOLD_MARGIN      = 0.05
 
 # Fill only: decap cells placed after routing break Metal1 spacing.
