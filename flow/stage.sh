@@ -35,7 +35,7 @@ hook_stage() {
     case $1 in
         POST_GLOBAL_PLACE_SKIP_IO_TCL|POST_GLOBAL_PLACE_TCL) echo place ;;
         PRE_CTS_TCL|POST_CTS_TCL) echo cts ;;
-        PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL) echo route ;;
+        PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|PRE_FILLCELL_TCL) echo route ;;
         *) echo floorplan ;;
     esac
 }

@@ -127,5 +127,9 @@ export POST_DETAIL_ROUTE_TCL = $(DLFA_ROOT)/flow/scripts/carrier_post_route.tcl
 export DLFA_CLOCK_LATE       = 0.08
 export DLFA_HOLD_MARGIN      = 0.05
 
+# The clock buffers that the post-route hook took out are destroyed before
+# the fill cells are placed.
+export PRE_FILLCELL_TCL = $(DLFA_ROOT)/flow/scripts/carrier_fill_prep.tcl
+
 # Fill only: decap cells placed after routing break Metal1 spacing.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

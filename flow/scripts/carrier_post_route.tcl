@@ -49,7 +49,11 @@ set routed $::env(RESULTS_DIR)/5_2_route_unfixed.odb
 
 # The balance and trim buffers chosen on the extracted partition
 # (carrier_clock_pins.tcl) are taken out, their loads joined to the net
-# above them.
+# above them. Each is left unconnected here and destroyed with its empty
+# net before the fill cells (carrier_fill_prep.tcl): in run r28, buffers
+# destroyed in this session, ahead of its later detailed routes, left a
+# database on which the fill step's filler_placement crashed (signal 11 in
+# dbInst::create).
 set ::env(DLFA_CLOCK_ODB)  $routed
 set ::env(DLFA_CLOCK_LIST) $::env(RESULTS_DIR)/5_2_clock_buffers.txt
 write_db $routed
@@ -60,6 +64,7 @@ set handle [open $::env(DLFA_CLOCK_LIST)]
 set buffers [split [string trim [read $handle]] "\n"]
 close $handle
 
+set emptied {}
 if {[llength $buffers]} {
     set locked [lock_placed $block]
     global_route -start_incremental
@@ -77,13 +82,20 @@ if {[llength $buffers]} {
                 $iterm connect $above
             }
         }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $below
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                $iterm disconnect
+            }
+        }
         lappend changed [$above getName]
+        lappend emptied [$below getName]
     }
     route_changed $locked $changed
     puts "carrier_post_route: [llength $buffers] clock balance and trim buffers taken out"
 }
+set handle [open $::env(RESULTS_DIR)/5_2_clock_nets.txt w]
+puts $handle [join $emptied "\n"]
+close $handle
 
 # ----------------------------------------------------------------------------
 # Hold on the extracted parasitics
