@@ -752,7 +752,11 @@ global routes before routing. A subtree whose latest sink is early by more
 than one buffer's delay (0.12 ns at a leaf, 0.15 ns at a branch) gets an
 ``sg13g2_buf_4`` or ``sg13g2_buf_8`` on its root net, as high in the tree
 as possible, and a register still 0.10 ns early gets an ``sg13g2_buf_1`` on
-its clock pin.
+its clock pin. Branches behind those buffers can come out late once the
+partition is routed and extracted, so after detailed routing each balance
+buffer whose sinks all lie late is taken out again: one whose last sink is
+more than 0.08 ns after the median sink at slow, and whose sinks stay at
+least 0.02 ns after the earliest without its delay.
 
 The partition's tree in release 1.2 (run r20) is made of the cells in the
 following table.

@@ -424,3 +424,53 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 165,880
      - :doc:`r23_r24_release`
+   * - r25
+     - dlfa_carrier
+     - global route, stopped (EST-0104 in the slew hook)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`r25_r30_release`
+   * - r26
+     - dlfa_top
+     - GDS and ECO stage (commit 63694ea), release sign-off PASS, own core_clock failed
+     - +0.280
+     - 0.00
+     - +0.035
+     - 0
+     - 0
+     - 168,920
+     - :doc:`r25_r30_release`
+   * - r28
+     - dlfa_carrier
+     - fill step, crashed after the clock hook
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`r25_r30_release`
+   * - r29
+     - dlfa_carrier
+     - GDS from a clean checkout (commit fa0473f), release sign-off PASS
+     - +0.437
+     - 0.00
+     - +0.041
+     - 0
+     - 0
+     - 478,581
+     - :doc:`r25_r30_release`
+   * - r30
+     - dlfa_top
+     - r29's build with the ECO change (commit 3c36edc), every own check passes
+     - +0.288
+     - 0.00
+     - +0.055
+     - 0
+     - 0
+     - 166,190
+     - :doc:`r25_r30_release`
