@@ -466,7 +466,7 @@ that the run did not reach the stage that gives the figure.
      - :doc:`r25_r30_release`
    * - r30
      - dlfa_top
-     - r29's build with the ECO change (commit 3c36edc), every own check passes
+     - r29's build with the ECO change (commit 3c36edc), release sign-off PASS (release 1.3), every own check passes
      - +0.288
      - 0.00
      - +0.055

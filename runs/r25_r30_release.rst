@@ -236,9 +236,11 @@ power 82.905 mW. Every own check passed::
 
 Flat timing: worst hold +0.044 ns (func, fast), worst setup +0.415 ns
 (shift, slow). The partition release run is r29's (SIGNOFF PASS, 30
-passed) on the same partition. The top's release run of r30 had passed
-every check up to ``ir`` when this record was written; its verdict is not
-recorded here. ``make handoff`` was not run on r30's build.
+passed) on the same partition. The top's release run on r30's build::
+
+    SIGNOFF PASS dlfa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` was not run on r30's build.
 
 .. image:: pictures/r30_top_routed.png
    :width: 40%

@@ -10,11 +10,8 @@ four hardened partitions, `dlfa_carrier`, and 20 SRAM macros.
 
 ![Top level dlfa_top after routing and its ECO stage, run r30](runs/pictures/r30_top_routed.png)
 
-**Status: release 1.3 is run r30; every own check passes and the partition
-is signed off (r29's build); the top's release run of r30 had passed every
-check up to `ir` and was still running when this landed (r29's top, before
-the last ECO change, passed with 31); its partition clock power misses its
-target.**
+**Status: release 1.3 is run r30, signed off at both levels, with every
+own check passing; its partition clock power misses its target.**
 Release 1.3 mends two faults of the RTL that the bench's tests
 `core_reset_access_sweep` and `frame_before_strobe` show at the top's
 ports (commit ba2b3bc): a ring access met by a short core reset was made
@@ -26,8 +23,8 @@ same checkout, updated to commit 3c36edc, which changes only the top's ECO
 script, so `make` ran the ECO stage, the recording runs and the own checks
 again and reused every other stage by content. With the release bars
 (`signoff run --release`) the partition ends in SIGNOFF PASS (30 passed,
-r29's build, the partition of r30) and r29's top in SIGNOFF PASS (31
-passed); r30's top release run was not finished at landing. Own checks of r30: lane skew, `rx_clk`
+r29's build, the partition of r30) and the top in SIGNOFF PASS (31
+passed, r30). Own checks of r30: lane skew, `rx_clk`
 (insertion 3.395 ns derated at slow against 3.5), `core_clk` (flat
 skew 0.524 ns against 0.8, inside a partition 0.369 ns against
 0.45, over the partition pins 0.087 ns against 0.15), flat timing
@@ -215,12 +212,12 @@ nominal figure in brackets.
 | Partition clock slew, typ | 150 ps | 79.5 ps | r29 sign-off `clocks` |
 | Partition utilization, routed | 53% | 51.29% | own check |
 | Partition DRC, LVS, antenna, IR drop | clean, 1.5% | clean, 0.072% | r29 |
-| Top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 passed (r29); r30's run unfinished at landing | r29 |
+| Top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 passed | r30 |
 | Top setup slack, slow | 0 | +0.288 ns (shift, `rx_frame` at its 40% budget); +1.095 ns (func) | r30 |
 | Top hold slack, fast | 0 | +0.055 ns | r30 |
 | Top DRC, LVS | clean | clean (partition and payload macro as black boxes; release runs leave out the kit's extra DRC rules) | r30 |
 | Top antenna, sign-off (partition pins by their LEF antenna values) | clean | clean | r30 |
-| Top static IR drop | 1.5% | 0.141% | r29 |
+| Top static IR drop | 1.5% | 0.141% | r30 |
 | Antennas, strict deck on the merged top GDS (own check) | ratio 200 | no marker on any of 31 rules | own check `antenna` |
 | Per-lane skew, slow and fast | ±0.6 ns | -0.474 ns (-0.429) worst at slow, -0.176 ns (-0.158) at fast, rx_data[0] fall | own check |
 | rx_clk insertion, capture spread (CRPR) | 3.5 ns, 0.5 ns | 3.395 ns (3.233), 0.120 ns (0.090) at slow; 1.474 ns, 0.045 ns at fast (r29 before the ECO step: 3.585 ns) | own check |
